@@ -506,23 +506,49 @@ about 9,900 um2 of standard cells at `SLOTS` = 32 (run trial-0), and the
 placement at `SLOTS` = 24 holds 9,259 um2 (run trial-1).
 
 Utilization is the standard-cell area over the core area less the macro area.
-Fill, decap and tap cells are not counted as standard-cell area.
+The standard-cell area counts every placed standard cell except fill and
+decap cells, so tap cells are counted.
 
 Outline
 ~~~~~~~
 
 The outline is a rectangle of 1.6:1 with its long edges east and west, so
-the height is 1.6 times the width. For a standard-cell area A at a
-utilization U, the core width is the square root of (A / U + 5,618) / 1.6.
+the height is 1.6 times the width. The core is inset by 1.08 um on every
+side. It was fixed at RTL freeze from the first routed run (route-1) for a
+utilization of 52%, and it is frozen for both revisions, together with the
+pin positions and the macro placement. The final revision adds about 8% of
+logic and so lands at about 56%.
 
-The trial die was sized from the placement at `SLOTS` = 32, where about 9,900
-um2 at 52% gives a core of about 24,600 um2, or 124 x 198 um. It is
-126.36 x 202.23 um with the core inset by 1.08 um, which leaves 24,849 um2 of
-core and 19,231 um2 beside the macros. At `SLOTS` = 24 the placement sits at
-48.1%. The routed area will be higher, because the clock tree and hold repair
-add cells. At RTL freeze the outline is fixed from the standard-cell area of
-the first routed run, for 52%, and it is frozen for both revisions. The final
-revision adds about 8% of logic and so lands at 56%.
+The derivation:
+
+==========================================  ===========================
+Quantity                                    Value
+==========================================  ===========================
+standard cells of route-1, without taps     10,544 um2
+tap cells on that outline (3,964)           116 um2
+standard-cell area A                        10,660 um2
+area beside the macros, A / 0.52            20,499 um2
+macro area                                  5,618 um2
+core area                                   26,117 um2
+die width W from (W - 2.16)(1.6 W - 2.16)   129.52 um
+==========================================  ===========================
+
+The die width is rounded to the 0.054 um site and the height to the 0.27 um
+row, which gives the frozen outline:
+
+===============  ====================================
+Item             Value
+===============  ====================================
+die              129.492 x 207.36 um (26,851 um2)
+core             1.08 to 128.412 x 1.08 to 206.28 um
+core area        26,129 um2, 20,511 um2 beside macros
+aspect           1.601
+utilization      52.0% at the route-1 cell area
+===============  ====================================
+
+Before the freeze, the trial die was sized from the placement at `SLOTS` =
+32 (about 9,900 um2 at 52%) and widened once to 126.36 x 202.23 um, on which
+route-1 sat at 54.8% without its taps.
 
 Macro placement
 ~~~~~~~~~~~~~~~

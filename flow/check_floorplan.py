@@ -37,7 +37,7 @@ MACRO_TABLE = [
     ("pointer_table", "fakeram7_256x32", ["west", "east", "west", "east"]),
 ]
 
-FILL_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+FILL_MASTER = re.compile(r"^(FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 PLAIN_FLOP = re.compile(r"^DFF")
 LOCKUP_LATCH = re.compile(r"^D[HL]Lx")
@@ -133,7 +133,7 @@ def check_utilization(report, block):
         if master.isBlock():
             macro_area += area(inst.getBBox())
         elif (not FILL_MASTER.match(master.getName()) and master.getType().startswith("CORE")
-              and master.getType() not in ("CORE_SPACER", "CORE_WELLTAP")):
+              and master.getType() != "CORE_SPACER"):
             cell_area += master.getWidth() * master.getHeight()
             cells += 1
     free = area(core) - macro_area

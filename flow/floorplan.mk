@@ -1,8 +1,8 @@
 FLOORPLAN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/floorplan
 
 # outline
-export DIE_AREA  = 0 0 126.36 202.23
-export CORE_AREA = 1.08 1.08 125.28 201.15
+export DIE_AREA  = 0 0 129.492 207.36
+export CORE_AREA = 1.08 1.08 128.412 206.28
 
 # macros and pins
 export MACRO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/macros.tcl
