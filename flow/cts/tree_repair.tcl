@@ -16,7 +16,6 @@ estimate_parasitics -placement
 # taps within reach of the pin are taken, and a second pass corrects each choice by the arrival
 # that the first one gave.
 set sram_lead 50
-set sram_reach 40
 set register_mean [mean_clock_arrival core_clk slow]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -55,16 +54,23 @@ foreach net $tree_nets {
   }
 }
 
-proc nearest_tap {taps x y reach micron target} {
-  set best ""
-  set best_error 1e9
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y arrival
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($micron)}]
-    set error [expr {abs($arrival - $target)}]
-    if {$distance <= $reach && $error < $best_error} {
-      set best $net
-      set best_error $error
+# Taps within 40 um are taken first. Where none of them is within 10 ps of the target, the
+# search widens to 80 um, because some macros sit beside a part of the tree that is all late.
+proc nearest_tap {taps x y micron target} {
+  foreach reach {40 80} {
+    set best ""
+    set best_error 1e9
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y arrival
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($micron)}]
+      set error [expr {abs($arrival - $target)}]
+      if {$distance <= $reach && $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best_error <= 10} {
+      break
     }
   }
   return $best
@@ -76,9 +82,9 @@ set index 0
 foreach iterm $::sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set inst [$iterm getInst]
-  set tap [nearest_tap $taps $x $y $sram_reach $micron [expr {$register_mean - $sram_lead - 20}]]
+  set tap [nearest_tap $taps $x $y $micron [expr {$register_mean - $sram_lead - 20}]]
   if {$tap eq ""} {
-    error "tree_repair: no clock tap within $sram_reach um of [$inst getName]"
+    error "tree_repair: no clock tap within 80 um of [$inst getName]"
   }
 
   # The buffer stands 3 um out from the pin edge, clear of the halo, until legalization.
@@ -103,7 +109,7 @@ foreach iterm $::sram_clock_pins buffer $sram_buffers {
   set tap_arrival [get_property [get_pins [$input getName]] arrival_max_rise]
   lassign [$input getAvgXY] found x y
   set target [expr {$tap_arrival - ($arrival - ($register_mean - $sram_lead))}]
-  set tap [nearest_tap $taps $x $y $sram_reach $micron $target]
+  set tap [nearest_tap $taps $x $y $micron $target]
   if {$tap ne "" && $tap ne [$input getNet]} {
     $input disconnect
     $input connect $tap
@@ -192,7 +198,26 @@ set_case_analysis 0 [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 
 # repair
+# The repair runs with scan_en and test_mode free, so that it sees the paths of both modes at
+# once: the functional paths, and the shift paths through the scan inputs and the reset bypass
+# that sign-off times under the shift constraints. The case analysis is set again after.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# In shift both clocks come from the tester in phase, so the crossings between them get a hold
+# check there. For the repair, the functional false path for hold is replaced by a zero minimum
+# delay, which is the same check, and set again after.
+foreach {from to} {apb_pclk core_clk core_clk apb_pclk} {
+  unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+  set_min_delay 0 -from [get_clocks $from] -to [get_clocks $to]
+}
 repair_timing_helper
+foreach {from to} {apb_pclk core_clk core_clk apb_pclk} {
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

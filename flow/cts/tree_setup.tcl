@@ -12,9 +12,10 @@ set_cts_config -root_buf BUFx16f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
 set_cts_config -apply_ndr none
 
 # clock slew
-# Sign-off holds clock pins to 60 ps at the typical corner, which is about 63 ps at SS. Two
-# leaf pins of a stock tree ended at 60.4 ps, so the tree is built and repaired to 55 ps at SS.
-set_max_transition -clock_path 55 [all_clocks]
+# Sign-off holds clock pins to 60 ps at the typical corner, which is about 63 ps at SS. A tree
+# built to 55 ps at SS from placement estimates ended at 61.3 ps at TT on three routed leaf
+# pins (run route-2), so it is built and repaired to 45 ps at SS.
+set_max_transition -clock_path 45 [all_clocks]
 
 # small gated clocks
 # A clock gate is clocked ahead of its registers by its own delay and the tree below it, and

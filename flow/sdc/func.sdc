@@ -40,10 +40,12 @@ set_multicycle_path 8 -hold -to [get_ports scan_out*]
 set_port_budget core_clk 0 core_rst_n
 set_port_budget apb_pclk 0 apb_presetn
 # core_rst_n and apb_presetn are asynchronous and reach only the first stage of their reset
-# synchronizers, so each is bounded to one period of its own clock and has no hold check.
+# synchronizers, so each is bounded to one period of its own clock. Their hold check stays, at
+# the zero input delay that the shift mode also sets, so that the flow's hold repair, which runs
+# under these constraints, also repairs the reset pins for shift, where the tester drives them
+# on its clock.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
-set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
 
 # apb_pclk and core_clk crossings
 # The two clocks are asynchronous. Every crossing is a two-flop synchronizer or data held stable
