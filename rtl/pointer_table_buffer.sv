@@ -49,11 +49,14 @@ module pointer_table_buffer
 
   // The oldest entry drains first. A younger one is then still in the buffer
   // when its map reads it, which leaves the bank free for the next drain.
+  // A drain never shares its cycle with a table access to the bank, so no
+  // entry is invalidated while one drains, and the drain is chosen from valid
+  // to keep the access grant out of the SRAM write data.
   for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_drain
-    assign drain_select[entry] = kept[entry] & ~|(kept & elder[entry]);
+    assign drain_select[entry] = valid[entry] & ~|(valid & elder[entry]);
   end
 
-  assign drain = drain_allowed & |kept;
+  assign drain = drain_allowed & |valid;
 
   always_comb begin
     drain_word = '0;
