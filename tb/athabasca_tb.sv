@@ -1036,6 +1036,52 @@ module athabasca_tb;
     foreach (rotating[index]) hold_work[rotating[index]] = 0;
     set_share(9, 1);
     quiesce(30000);
+    shares_over_order();
+  endtask
+
+  // a VF below its share takes over-budget slots of VFs above theirs in turn from the last victim
+  task automatic shares_over_order();
+    int holding [$];
+    int taking [$];
+    int values [VFS];
+    int lowered;
+    restart();
+    values = '{default: 0};
+    for (int vf = 1; vf <= 8; vf++) begin
+      values[vf] = slots / 8 + (vf - 1 < slots % 8 ? 1 : 0);
+      queue_block(holding, vf, 1, 32, values[vf]);
+    end
+    queue_block(taking, 12, 1, 32, 4);
+    program_queues(holding);
+    program_queues(taking);
+    configure(values, 1, 15);
+    enable(1);
+
+    // one queue of each VF at a time, so that neighbouring slots have different owners
+    foreach (holding[index]) hold_work[holding[index]] = 1;
+    for (int index = 0; index <= slots / 8; index++) begin
+      for (int vf = 1; vf <= 8; vf++) if (index < values[vf]) ring(vf * 64 + 32 + index, 1);
+      wait_quiet(20, 2000);
+    end
+    if (u_pipe.free_slots() != 0) fail("the slots never filled");
+    wait_quiet(100, 2000);
+
+    // the owners of the lowest slots go above their shares, in slot order
+    lowered = 0;
+    for (int slot = 0; slot < slots && lowered < 4; slot++) begin
+      int owner;
+      owner = vf_of(u_pipe.slot_queue[slot]);
+      if (values[owner] == share[owner]) begin
+        values[owner]--;
+        lowered++;
+      end
+    end
+    values[12] = lowered;
+    set_shares(values);
+    foreach (taking[index]) ring(taking[index], 1);
+    `wait_until(all_mapped_once(taking), 4000, "a VF below its share took no over-budget slot")
+    foreach (holding[index]) hold_work[holding[index]] = 0;
+    quiesce(30000);
   endtask
 
   // DR-3: an idle report and a doorbell to the same slot in adjacent cycles
@@ -1254,6 +1300,53 @@ module athabasca_tb;
     quiesce(20000);
   endtask
 
+  // every slot over budget and holding an update, pending or on the stalled update port, leaves no victim
+  task automatic races_update_port();
+    int holding [$];
+    int values [VFS];
+    int extra;
+    restart();
+    queue_block(holding, 0, 1, 0, slots);
+    extra = slots;
+    program_queues(holding);
+    program_queue(extra, 1);
+    values = '{default: 0};
+    values[0] = slots;
+    configure(values, 1, 15);
+    enable(1);
+    foreach (holding[index]) begin
+      hold_work[holding[index]] = 1;
+      ring(holding[index], 1);
+    end
+    `wait_until(u_pipe.free_slots() == 0, 2000, "the slots never filled")
+    wait_quiet(20, 2000);
+    enable(0);
+    ring(extra, 1);
+    cycles(64);
+
+    // the first two updates fill the port register and the entry behind it, the rest stay pending
+    for (int slot = 0; slot < slots; slot++) begin
+      int count;
+      update_ready_percent = 0;
+      for (int step = 0; step < slots; step++) ring(u_pipe.slot_queue[(slot + step) % slots], 1);
+      wait_doorbells(200);
+      cycles(8);
+      count = maps_presented;
+      enable(1);
+      cycles(40);
+      enable(0);
+      settle_channel();
+      if (maps_presented != count)
+        fail($sformatf("a slot was remapped while its update waited, with slot %0d at the update port", slot));
+      update_ready_percent = 100;
+      cycles(2 * slots + 16);
+    end
+
+    enable(1);
+    foreach (holding[index]) hold_work[holding[index]] = 0;
+    quiesce(20000);
+  endtask
+
   task automatic test_races();
     races_idle_doorbell();
     races_late_idle();
@@ -1262,6 +1355,7 @@ module athabasca_tb;
     races_held_update();
     races_discard_sweep();
     races_idle_at_accept();
+    races_update_port();
   endtask
 
   task automatic tables_reset_values();
@@ -1334,6 +1428,35 @@ module athabasca_tb;
       if (data != wptr_value(queue, latest_count[queue]))
         fail($sformatf("WPTR of queue %0d reads %08h, the last doorbell wrote %08h", queue, data,
                        wptr_value(queue, latest_count[queue])));
+    end
+  endtask
+
+  // a doorbell on every cycle keeps the pointer posted, so the read is answered from the write buffer
+  task automatic tables_posted_pointer();
+    int queue;
+    bit ringing;
+    for (int bank = 0; bank < 4; bank++) begin
+      int unsigned first;
+      logic [31:0] data;
+      queue = 6 * 64 + 8 + bank;
+      if (!descriptor_set[queue]) program_queue(queue, 1);
+      ringing = 1;
+      fork
+        while (ringing) begin
+          @(negedge core_clk);
+          while (doorbell_fifo.size() < 3) ring(queue, 1);
+        end
+        begin
+          cycles(8);
+          first = latest_count[queue];
+          apb_read(wptr_address(queue), data);
+          ringing = 0;
+          if (wptr_queue(data) != queue || wptr_count(data) < first || wptr_count(data) > latest_count[queue])
+            fail($sformatf("WPTR of queue %0d read %08h under a doorbell on every cycle, expected counts %0d to %0d",
+                           queue, data, first, latest_count[queue]));
+        end
+      join
+      wait_doorbells(100);
     end
   endtask
 
@@ -1520,6 +1643,8 @@ module athabasca_tb;
     cycles(500);
     traffic_on = 0;
     quiesce(30000);
+    tables_posted_pointer();
+    drain(4000);
     set_tick(31);
     cycles(4096 + 300);
     tables_slots();
@@ -1723,7 +1848,54 @@ module athabasca_tb;
       apb_expect(TICK, 15, '1);
       apb_expect(share_address(trial), share[trial], 32'h3F);
     end
+    reset_apb_waiting(unused);
+  endtask
+
+  // maps read the written queue's pointer bank on every cycle, so the write cut by the reset still waits at
+  // the bank when the next transfer starts
+  task automatic reset_apb_waiting(int unused);
+    int queues [$];
+    int values [VFS];
+    logic [31:0] old_value;
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int waits;
     traffic_on = 0;
+    quiesce(30000);
+    any_descriptor = 1;
+    even_shares(12, values);
+    for (int vf = 0; vf < 12; vf++)
+      for (int index = 0; index < 16; index++) queues.push_back(vf * 64 + 4 * index + unused % 4);
+    configure(values, 64, 15);
+    enable(0);
+    foreach (queues[index]) ring(queues[index], 0);
+    wait_doorbells(1000);
+    old_value = wptr_value(unused, 700);
+    apb_write(wptr_address(unused), old_value);
+
+    enable(1);
+    fork
+      u_apb.transfer(1, wptr_address(unused), wptr_value(unused, 900), read_data, error, aborted, waits);
+      begin
+        apb_cycles(2);
+        apb_presetn = 0;
+      end
+    join
+    apb_cycles(3);
+    @(posedge apb_pclk);
+    #2ns;
+    apb_presetn = 1;
+    u_apb.transfer(0, TICK, '0, read_data, error, aborted, waits);
+    if (error || aborted) fail("APB read after an APB reset that cut a waiting write was not served");
+    if (read_data != 15)
+      fail($sformatf("TICK read after an APB reset that cut a waiting write gave %08h", read_data));
+    apb_read(wptr_address(unused), read_data);
+    if (read_data != old_value && read_data != wptr_value(unused, 900))
+      fail($sformatf("WPTR write cut by an APB reset while waiting left %08h", read_data));
+    foreach (queues[index]) `wait_until(maps_seen[queues[index]] > 0, 4000,
+                                        $sformatf("queue %0d not mapped after the APB reset", queues[index]))
+    any_descriptor = 0;
     quiesce(30000);
   endtask
 
