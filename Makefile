@@ -10,7 +10,8 @@ PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
 
-.PHONY: all lint bench function ci ci-early check-floorplan signoff clean
+.PHONY: all lint bench function ci ci-early check-floorplan signoff signoff-run check-floorplan-final \
+  check-slvt-final clean
 
 all: lint bench
 
@@ -30,25 +31,42 @@ ci-early: place
 check-floorplan: place
 	openroad -exit -no_splash -python flow/check_floorplan.py $(PLACED_ODB)
 
-# every step runs, and the summary line counts them
+# Every step of a list runs, and the summary line counts them.
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(2); do \
+	  echo "=== $(1) step: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $(1) step failed: $$step"; fi; \
+	done; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
 CI_STEPS := function model-reference check-reset-x flow-ci ci-early check-floorplan check-slvt
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== ci step: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== ci step failed: $$step"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,ci,$(CI_STEPS))
 
+# the whole sign-off of the routed block, then the project's own checks on it
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_STEPS := signoff-run check-scan-shift check-reset-x check-floorplan-final check-slvt-final
 signoff: route-final
-	signoff run $(CONFIG) -j $(JOBS)
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+signoff-run:
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
+
+check-floorplan-final:
+	openroad -exit -no_splash -python flow/check_floorplan.py $(FINAL_ODB)
+
+check-slvt-final:
+	openroad -python -exit flow/check_slvt.py $(FINAL_ODB)
 
 clean:
 	rm -rf build/athabasca build/signoff
 
 include model/model.mk
 include tests/reset_x/reset_x.mk
+include tests/scan_shift/scan_shift.mk
 include flow/flow.mk
 include flow/backend.mk
