@@ -610,25 +610,40 @@ Power
 Signals are routed on M1 to M7, and the power grid uses M8 and M9 with
 followpins on M1 and M2. The rails are fed from the vertical M9 straps by via
 stacks. M8 runs parallel to the rails, so an M8 strap over standard-cell rows
-is kept narrow enough that every rail of the other net stays reachable, and
-wide M8 is used only over the macro columns. The M9 pitch puts straps of both
-nets over every macro, the narrowest of which is 8.36 um wide.
+is kept narrow enough that every rail of the other net stays reachable. The
+narrow straps stand in every second gap between rails and carry current
+between the M9 straps. Wide M8 is used only over the macro columns. The M9
+pitch puts straps of both nets over every macro, the narrowest of which is
+8.36 um wide. M9 straps wider than 1 um need 1 um of spacing, which limits
+them to 2.2 um at this pitch.
 
 =====  ======================  =========  =============  ====================================
 Layer  Where                   Width      Pitch per net  Notes
 =====  ======================  =========  =============  ====================================
-M9     whole core              1.2 um     6.48 um        block supply pins
-M8     standard-cell rows      0.08 um    5.4 um         centred between rails, no rail covered
+M9     whole core              2.2 um     6.48 um        block supply pins
+M8     standard-cell rows      0.08 um    1.08 um        centred between rails, no rail covered
 M8     macros                  0.8 um     7.68 um        with via stacks down to the macro M4
 M1/M2  rows                    followpin
 =====  ======================  =========  =============  ====================================
 
 The via stacks from M2 to M9 have two cuts, which keeps the M3, M5 and M7
-tracks free.
+tracks free. The stacks from M9 to the macro pins on M4 have eight cuts,
+because each macro pin carries a share of a whole macro's current.
 
 The static IR drop is at most 3% of 0.63 V, or 18.9 mV, on each rail, with
 each 256x64 macro taken at 4 mW and each 256x32 macro at 2.5 mW. The macros
-together draw 34 mW.
+together draw 34 mW, and the block about 73 mW at SS (run route-2).
+
+The block is taken to sit on a die that is fed from the interposer through
+micro-bumps, as a data-center GPU is. The bumps stand in rows 25 um apart
+that alternate between VDD and VSS, with one bump every 40 um along a row,
+and the rows of each net are staggered by 20 um. Each net so has twelve
+bumps over the block. A bump's pad is 16 um square and lands on the M9
+straps of its own net under it, so sign-off feeds each of those straps along
+the pad's length. Feeding every M9 strap over its whole length would hide the
+drop along the straps and the M8 spreading between them, and a single point
+for each bump would overstate the drop at the pad. The feed points are
+printed by the script `flow/power/feed_points.py`.
 
 Test
 ----

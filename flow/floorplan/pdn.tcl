@@ -17,12 +17,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # M8 runs along the rails, so a strap over the rows is centered between two
 # rails and kept narrow enough to leave the via stacks from M9 their spacing
-# on both sides. A wider strap would cut the rails under it off from M9.
-add_pdn_stripe -grid core -layer M8 -width 0.08 -pitch 5.4 -offset 0.135 -spacing 2.62
+# on both sides. A wider strap would cut the rails under it off from M9, so
+# the straps stand in every second gap between rails instead, which spreads
+# the current between the M9 straps.
+add_pdn_stripe -grid core -layer M8 -width 0.08 -pitch 1.08 -offset 0.135 -spacing 0.46
 
-# Every macro is at least 8.36 um wide, so a pitch of 6.48 um per net and
-# 1.2 um straps put a whole strap of each net over every macro.
-add_pdn_stripe -grid core -layer M9 -width 1.2 -pitch 6.48 -offset 1.0 -spacing 2.04
+# Every macro is at least 8.36 um wide, so a pitch of 6.48 um per net puts a
+# whole strap of each net over every macro. Straps wider than 1 um need 1 um
+# of spacing, which sets the width at 2.2 um.
+add_pdn_stripe -grid core -layer M9 -width 2.2 -pitch 6.48 -offset 1.0 -spacing 1.04
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -47,5 +50,7 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
 # 0.8 um and take stacks down to their own net's pins.
 add_pdn_stripe -grid macros -layer M8 -width 0.8 -pitch 7.68 -offset 0.8 -spacing 3.04
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+# The macro pins carry a whole macro's current, so their stacks from M9 take
+# eight cuts. Wider stacks would leave strap-like pads on M5 to M7.
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 8 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid macros -layers {M4 M8} -max_columns 2 -max_rows 1 -cut_pitch {0.114 0.114}
