@@ -4,21 +4,28 @@ Runs of athabasca
 Each row is one run of the flow at 900 MHz (1111 ps). Setup slack is at SS
 (0.63 V, 100 C) with 5% OCV, hold at FF, both with 33 ps and 8 ps of
 uncertainty. Before the clock tree the clocks are ideal and wires are
-estimated from the placement. Utilization is standard-cell area, without
-fill, tap and decap cells, over core area less macro area. Each run that
-decided something has a record of its own below.
+estimated from the placement. Utilization is standard-cell area over core
+area less macro area. Up to route-1 it left out tap cells, and from route-2
+on it counts every standard cell but fill and decap (route-1 would read
+55.4% that way). Each run that decided something has a record of its own
+below.
 
-=======  ================  =========  ========  ========  =========  ========  ===========  =========  =========
-Run      Outline (um)      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC markers  Instances  Util.
-=======  ================  =========  ========  ========  =========  ========  ===========  =========  =========
-trial-0  116.64 x 186.84   placement  -199      -104,344  n/a        n/a       n/a          69,920     74% [1]_
-trial-1  126.36 x 202.23   placement  +38.7     0         -14.9      0         n/a          70,153     48.1%
-trial-2  126.36 x 202.23   placement  -44.6     -51.9     -15.0      0         n/a          72,799     50.3%
-route-1  126.36 x 202.23   GDS        -23.3     -406      -2.9       0         0            164,270    54.8% [2]_
-=======  ================  =========  ========  ========  =========  ========  ===========  =========  =========
+=======  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
+Run      Outline (um)      Stage      WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC markers  Instances  Util.
+=======  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
+trial-0  116.64 x 186.84   placement  -199      -104,344  n/a         n/a       n/a          69,920     74% [1]_
+trial-1  126.36 x 202.23   placement  +38.7     0         -14.9       0         n/a          70,153     48.1%
+trial-2  126.36 x 202.23   placement  -44.6     -51.9     -15.0       0         n/a          72,799     50.3%
+route-1  126.36 x 202.23   GDS        -23.3     -406      -2.9        0         0            164,270    54.8% [2]_
+route-2  129.492 x 207.36  GDS        -4.2      -8.4      -12.0 [3]_  0         0            168,932    52.8% [2]_
+route-3  129.492 x 207.36  final      -23.0     -27.2     +2.1        0         0            n/a        n/a [4]_
+=======  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
 
 .. [2] Sign-off figures, with parasitics extracted from the layout.
    Instances include fill cells.
+.. [3] In shift at FF. Hold in func at FF was +2.1 ps.
+.. [4] The flow's own figures after routing. The run was stopped before its
+   GDS, once route-4 superseded it.
 .. [1] As the flow reports it, macros included, on the first RTL drop at
    SLOTS = 32. The placer raised its target density from 0.62 to 0.77.
 
@@ -28,3 +35,5 @@ Records
 * `trial-1-place.rst`: the first placement at the widened outline.
 * `trial-2-place.rst`: placement after the scheduler fixes from model checking.
 * `route-1.rst`: the first routed run and its whole sign-off run.
+* `route-2.rst`: the first run on the frozen outline, with every check run
+  on a readable final netlist.
