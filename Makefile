@@ -47,10 +47,11 @@ CI_STEPS := function model-reference check-reset-x flow-ci ci-early check-floorp
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
-# the whole sign-off of the routed block, then the project's own checks on it
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# the whole sign-off of the routed block after its ECO, then the project's own checks on it
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+SCAN_NETLIST = $(ECO_RESULTS)/6_final.v
 SIGNOFF_STEPS := signoff-run check-scan-shift check-reset-x check-floorplan-final check-slvt-final
-signoff: route-final
+signoff: eco
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 signoff-run:
@@ -70,3 +71,4 @@ include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/eco.mk

@@ -3,10 +3,11 @@ design = "design.json"
 patience = 4
 
 [vars]
-results = "build/athabasca/results/asap7/athabasca/base"
+results = "build/athabasca/results/asap7/athabasca/eco"
+synthesized = "build/athabasca/results/asap7/athabasca/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesized/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

@@ -179,8 +179,10 @@ puts [format "tree_repair: %d buffers at the apb_pclk root, %.1f ps from core_cl
 
 # hold margin at the srams
 # The SRAM Liberty is typical only, so the hold check at the macros gets 15 ps more than the
-# 8 ps of the constraints.
+# 8 ps of the constraints. An uncertainty set on a pin replaces the clock's for both checks, so
+# the setup figure of the constraints is given again.
 foreach iterm $::sram_clock_pins {
+  set_clock_uncertainty -setup 33 [get_pins [$iterm getName]]
   set_clock_uncertainty -hold 23 [get_pins [$iterm getName]]
 }
 

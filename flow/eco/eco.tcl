@@ -1,0 +1,170 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(ECO_SOURCE)/6_1_fill.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# sign-off parasitics and constraints
+# The constraints are those that sign-off reads, not the flow's written copy, whose hold margin
+# on the SRAM clock pins also clears the setup uncertainty there. The parasitics are read before
+# the constraints, so that the port budgets refer to extracted clock arrivals, and again after
+# them, because the timer does not apply later port loads to nets that it has already reduced.
+proc read_parasitics {} {
+  foreach {corner extracted} {slow SS fast FF} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$extracted.spef
+  }
+}
+read_parasitics
+set ::clock_tree_built 1
+set here [pwd]
+cd $::env(PROJECT_ROOT)
+source $::env(PROJECT_SDC)
+cd $here
+set_propagated_clock [all_clocks]
+read_parasitics
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+set report [open $::env(REPORTS_DIR)/6_eco.rpt w]
+proc report_slack {report label} {
+  puts $report [format "%-8s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps, TNS %9.1f ps" $label \
+    [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::total_negative_slack_cmd max] 3] \
+    [sta::format_time [sta::worst_slack_cmd min] 3] [sta::format_time [sta::total_negative_slack_cmd min] 3]]
+  flush $report
+}
+report_slack $report before
+
+# Each cell is recorded by master, place and orientation, and each net by its pins, so that
+# the cells and nets that the repair touches can be found after legalization.
+proc snapshot {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  return [list $cells $nets]
+}
+
+remove_fillers
+lassign [snapshot] cells_before nets_before
+global_route -start_incremental
+
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+
+# slew and capacitance
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+
+# setup in func
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+
+# hold in both modes
+# Scan shift times apb_pclk against core_clk in phase, while func declares their crossings
+# free of hold. The case analysis is lifted and those two exceptions are replaced by a zero
+# minimum delay for hold repair, so that the crossings and the scan paths of shift are repaired
+# with the functional paths. The constraints are set again after.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+foreach {from to} {apb_pclk core_clk core_clk apb_pclk} {
+  unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+  set_min_delay 0 -from [get_clocks $from] -to [get_clocks $to]
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_slack $report "hold view"
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+foreach {from to} {apb_pclk core_clk core_clk apb_pclk} {
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+report_slack $report repaired
+
+# placement of new and resized cells
+set block [ord::get_db_block]
+set locked {}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr moved
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts $report "cells new or resized: $moved"
+
+# wires to reroute
+lassign [snapshot] cells_after nets_after
+set changed_cells {}
+dict for {name now} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts $report "routed nets with wires removed: $rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# row fill before routing
+# Fill goes in ahead of detailed routing, as in the main flow, so that no new wire runs too
+# close to the metal of a decap cell.
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# detailed routing
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+set violations [llength [regexp -all -inline -line {^violation type} [exec cat $::env(REPORTS_DIR)/6_eco_drc.rpt]]]
+puts $report "router violations: $violations"
+close $report
+if {$violations > 0} {
+  error "eco: $violations router violations, see 6_eco_drc.rpt"
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
