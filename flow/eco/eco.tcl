@@ -63,7 +63,11 @@ unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
 # setup in func
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+# Only sizes, threshold voltages and pin swaps are used. A buffer or a clone makes a net that
+# has no extracted parasitics, and on route-4 a clone timed that way came out 70 ps slower once
+# routed.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -verbose
 
 # hold in both modes
 # Scan shift times apb_pclk against core_clk in phase, while func declares their crossings
@@ -165,6 +169,9 @@ close $report
 if {$violations > 0} {
   error "eco: $violations router violations, see 6_eco_drc.rpt"
 }
+
+# power grid
+source $::env(PROJECT_ROOT)/flow/eco/grid.tcl
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
