@@ -627,8 +627,10 @@ M1/M2  rows                    followpin
 =====  ======================  =========  =============  ====================================
 
 The via stacks from M2 to M9 have two cuts, which keeps the M3, M5 and M7
-tracks free. The stacks from M9 to the macro pins on M4 have eight cuts,
-because each macro pin carries a share of a whole macro's current.
+tracks free. The stacks from M9 to the macro pins on M4 have six cuts,
+because each macro pin carries a share of a whole macro's current. Six is
+the most that keeps the M7 pads within 0.64 um, and five would make the M5
+pads an even multiple of the M5 width, which the rules forbid.
 
 The static IR drop is at most 3% of 0.63 V, or 18.9 mV, on each rail, with
 each 256x64 macro taken at 4 mW and each 256x32 macro at 2.5 mW. The macros

@@ -51,6 +51,7 @@ define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE 
 add_pdn_stripe -grid macros -layer M8 -width 0.8 -pitch 7.68 -offset 0.8 -spacing 3.04
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The macro pins carry a whole macro's current, so their stacks from M9 take
-# five cuts, the most that keeps the M7 pads within the 0.64 um width limit.
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 5 -cut_pitch {0.114 0.114}
+# six cuts. Seven would make the M7 pads wider than 0.64 um, and five make the
+# M5 pads an even multiple of the M5 width, which the deck forbids.
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 6 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid macros -layers {M4 M8} -max_columns 2 -max_rows 1 -cut_pitch {0.114 0.114}
