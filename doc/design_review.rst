@@ -200,3 +200,28 @@ queue in every run.
      - A map that hits the write buffer takes its pointer from it and reads
        no SRAM, and the buffer holds four entries drained oldest first.
      - reference model, `latency`
+
+Results of the covering runs
+----------------------------
+
+Every covering run of DR-1 to DR-10 has run on the frozen RTL (commit
+30f945f) or, for the layout cases, on run route-4. The bench runs are those
+of the sign-off command on route-4, in which all 15 bench items passed with
+100% line and 99.7% branch coverage. The Murphi models ran with `make model`
+(messages model: 4,176,305 states in 81 s; pipeline model: 2,920,760 states
+in 198 s; no property failed).
+
+=====  =========================================  ====================================================
+ID     Covering run                               Result
+=====  =========================================  ====================================================
+DR-1   pipeline model, `rates`                    pass; one decision per cycle in `rates`
+DR-2   `rates`                                    pass
+DR-3   both models, `races`                       pass
+DR-4   pipeline model, `latency`                  pass; doorbell to dispatch in 6 cycles (bound 9)
+DR-5   messages model, `switch`                   pass; 261 cycles a save and restore pair (bound 320)
+DR-6   `shares`                                   pass
+DR-7   `reset_core`                               pass
+DR-8   `latency`                                  pass
+DR-9   sign-off grid and ir checks, route-4       grid passes; ir 3.33% VDD at SRAM pins (open), 2.19% VSS
+DR-10  routed timing of the victim loop, route-4  setup passes at SS, +12.1 ps worst in func
+=====  =========================================  ====================================================

@@ -19,6 +19,7 @@ trial-2  126.36 x 202.23   placement  -44.6     -51.9     -15.0       0         
 route-1  126.36 x 202.23   GDS        -23.3     -406      -2.9        0         0            164,270    54.8% [2]_
 route-2  129.492 x 207.36  GDS        -4.2      -8.4      -12.0 [3]_  0         0            168,932    52.8% [2]_
 route-3  129.492 x 207.36  final      -23.0     -27.2     +2.1        0         0            n/a        n/a [4]_
+route-4  129.492 x 207.36  GDS, ECO   +12.1     0         +6.2        0         0            169,925    53.0% [2]_
 =======  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
 
 .. [2] Sign-off figures, with parasitics extracted from the layout.
@@ -37,3 +38,5 @@ Records
 * `route-1.rst`: the first routed run and its whole sign-off run.
 * `route-2.rst`: the first run on the frozen outline, with every check run
   on a readable final netlist.
+* `route-4.rst`: the frozen RTL with the ECO stage; `SIGNOFF OPEN` with the
+  IR drop on VDD and the clock slew at TT open.

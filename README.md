@@ -9,34 +9,47 @@ changes owner. It is one flat block, `athabasca`, in ASAP7 at 900 MHz, with
 24 slots and ten SRAM macros (four 256x64 descriptor banks, four 256x32
 pointer banks and two 256x64 staging banks).
 
-<img src="runs/route-1.png" width="240" alt="routed athabasca">
+<img src="runs/route-4.png" width="240" alt="routed athabasca">
 
-The block is not signed off. The first routed run, route-1, has no router
-violation and passes drc, lvs, routing and grid, but misses setup by 23.3 ps
-after extraction, and its final netlist could not be read by the checks that
-need it (see `runs/route-1.rst`). The table gives each target of the
-requirements against the latest measured figure and the run that gave it.
+The block is not signed off. The latest run, route-4, took the frozen RTL
+and the frozen outline to GDS, and its ECO stage repaired the last timing
+misses on the routed database with the sign-off parasitics. `make signoff`
+then ended in `SIGNOFF OPEN`: 27 checks pass, and the IR drop on VDD (3.33%)
+and the clock slew at TT (62.4 ps) stay open (see `runs/route-4.rst`). The block is flat, so its flat timing is the block
+level's own timing. The table gives each target of the requirements against
+the latest measured figure and the run that gave it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1111 ps, slack >= 0 | -23.3 ps, 57 endpoints (extracted) | route-1 |
-| hold at FF, func | >= 0 | -2.9 ps, 5 endpoints | route-1 |
-| hold in shift | >= 0 | -61.2 ps at the reset synchronizer | route-1 |
-| APB clock | 10 ns, asynchronous | constrained, bounded crossings, constrained and sdc checks pass | route-1 |
-| scan shift | 100 MHz, eight chains | eight chains of 1,383 or 1,384 flops | trial-2 |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1111 ps, slack >= 0 | +12.1 ps after the ECO stage (extracted); +193.5 ps at TT, +256.5 ps at FF | route-4 |
+| hold at FF, func and shift | >= 0 | +6.2 ps at FF in func and in shift; +18.0 ps at SS | route-4 |
+| APB clock | 10 ns, asynchronous | bounded crossings; constrained, crossings and sdc checks pass | route-4 |
+| scan shift | 100 MHz, eight chains | eight chains of 1,383 or 1,384 flops; shift timing and `make check-scan-shift` pass | route-4 |
 | doorbell to dispatch, idle queue, slot free | <= 9 cycles | 6 cycles | bench `test=latency` |
 | one save plus one restore, memory at 20 cycles | <= 320 cycles | 261 cycles | bench `test=workload` |
 | decision rate | one per cycle | one per cycle | bench `test=rates` |
-| size | about 48,000 instances, SLOTS 24 to 48 | 71,151 standard cells at SLOTS = 24 (plan corrected, see the specification) | trial-2 |
-| outline | 1.6:1, long edges east and west | 126.36 x 202.23 um (trial, not frozen) | route-1 |
-| utilization at RTL freeze | 52% | 54.8% routed on the trial outline | route-1 |
-| SLVT share | <= 28% of instances | 0.69% | route-1 |
-| signal layers | M1 to M7 | M2 to M7, routing check passes | route-1 |
-| power straps | M8 and M9 only | M8 and M9, rails fed from M9, grid check passes | route-1 |
-| static IR drop | <= 3% per rail | not measured by sign-off; 2.4% VDD, 1.8% VSS in the flow's own analysis | route-1 |
-| DRC and LVS | clean | drc and lvs pass | route-1 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | route-1 |
-| mutants | 85% of 30, 70% of 20 in control logic | 76.7%, and the control bar met | CI `make function` |
+| size | about 48,000 instances, SLOTS 24 to 48 | 71,574 cells synthesized, 79,926 placed standard cells at SLOTS = 24 (plan corrected, see the specification) | route-4 |
+| outline | 1.6:1, long edges east and west | 129.492 x 207.36 um, frozen | route-1 cell area |
+| utilization at RTL freeze | 52% | 52.0% by the derivation; 53.0% routed (tap cells counted) | route-4 |
+| SLVT share | <= 28% of instances | 0.73% | route-4 |
+| signal layers | M1 to M7 | M2 to M7, routing check passes | route-4 |
+| power straps | M8 and M9 only | M8 and M9, rails fed from M9, grid check passes | route-4 |
+| static IR drop | <= 3% per rail | 3.33% VDD (21.0 mV, at the supply pins of pointer bank 2), 2.19% VSS; over the bar on VDD | route-4 |
+| DRC and LVS | clean | drc, lvs and routing pass, 0 router violations | route-4 |
+| clock slew | 60 ps at TT | 62.4 ps at 17 of 11,070 clock pins of the write FIFO; over the bar | route-4 |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches, no exclusion | route-4 |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | route-4 |
+
+## RTL freeze
+
+The RTL is frozen at commit 30f945f. The last changes before the freeze
+came from the reports of the first routed runs: the pointer write-buffer
+drain is chosen from the valid entries, which took the table access grant
+out of the SRAM write data (route-2, placed: -63.4 ps). With the freeze the
+outline is fixed from route-1's standard-cell area for 52% (derivation in the
+specification, section Outline): the die is 129.492 x 207.36 um with the core
+inset by 1.08 um. The outline, the pin positions and the macro placement stay
+as they are for the final revision too.
 
 ## Building and testing
 
@@ -61,10 +74,18 @@ its last line:
 - `make check-slvt`: the SLVT share of the placed database.
 
 Other targets: `make lint`, `make bench`, `make model` (both Murphi models,
-outside CI), `make place`, `make cts`, `make route-final` and `make signoff`
-(the whole flow to GDS and every sign-off check, which takes hours).
-Every stage reruns only when the content of its inputs changes. Results go
-to `build/`, which may be a link to a cache folder.
+outside CI), `make place`, `make cts`, `make route-final`, `make eco` (the
+repair on the routed database with the sign-off parasitics), `make
+check-scan-shift` (a shift through all eight chains of the final netlist),
+`make clock-report` (insertion delay and skew at the port registers and the
+SRAMs) and `make signoff`. `make signoff` builds the block from the checkout
+to GDS, runs `signoff run signoff/athabasca.toml` (every check, both modes,
+SS, TT and FF with extracted parasitics) and then the project's own checks
+on the routed block: the scan shift simulation, the four-state reset
+simulation, the floorplan and scan target script with utilization, and the
+SLVT share. It takes about three hours on eight threads. Every stage reruns
+only when the content of its inputs changes. Results go to `build/`, which
+may be a link to a cache folder.
 
 ## Documents
 
@@ -90,5 +111,49 @@ The project's own checks, each seen to fail once on a bad input:
 | `make flow-ci` | a damaged copy with two unknown SDC names, an output delay removed, overlapping unfixed macros and a disconnected supply pin |
 | `make check-floorplan` | `flow/check_floorplan.py --damage` (a turned macro, a cell in a halo, a cut scan chain, a strap on M5) |
 | `make check-slvt` | a netlist with 41% SLVT cells |
+| `make check-scan-shift` | `SCAN_DAMAGE=3` (one SI pin of chain 3 left open) |
 | `make model-reference` | the reference model without the pick mask (7 of 14 tests fail) |
 | `make model-rules` | each rule of the Murphi models switched off in turn |
+
+Misses, limits and weaknesses that stand open:
+
+- IR drop: 3.33% on VDD (21.0 mV against 18.9 mV) at the supply pins of
+  pointer bank 2 (run route-4). The feed model and the grid are in the
+  specification, section Power. In the trial on route-2's placement every
+  standard cell stayed at 2.2% or less, and the misses were only at the
+  corners of SRAM supply pins. VSS passes at 2.19%.
+- Clock slew: 62.4 ps at TT against 60 ps at 17 leaf pins of the
+  sequencer's write FIFO (run route-4), although the tree is built to 45 ps
+  at SS from placement estimates. The ECO stage does not touch the tree.
+- The database of route-4 is the routed run of commit ca2c722's flow inputs,
+  repaired by the ECO stage of commit aca32d7, with the power grid then
+  rebuilt by the ECO's grid step alone for the six-cut macro stacks of
+  commit 78c37b4. A fresh `make signoff` builds the same grid from the
+  floorplan on and runs the whole ECO stage.
+- Mutants: three of the 30 drawn mutants survive (27 caught). Mutant 9 holds
+  the staging SRAM's write enable high during reads. The kit's SRAM model
+  reads before it writes, and each staging word is read once before it is
+  written again, so no output changes. Mutant 22 holds the map engine's
+  `decided_keep_ready` at 0; it is set only by a doorbell hit on the
+  candidate, which also defers the decision, so it never meets a fired
+  decision and no output changes. Mutant 18 changes the staging arbiter's
+  last grant, which reorders ties after an idle cycle but changes neither
+  data nor the switch interval; the bench has no cycle-accurate model of the
+  sequencer to catch it. Of the 20 control mutants two survive (18 caught):
+  mutant 108, the write enable as in mutant 9, and mutant 104, the inverted
+  enable of the write-response port's spare register, which holds data only
+  when a response arrives behind a stalled one.
+- The specification says that a VF with no open class of victim is not
+  picked, so refused candidates cannot keep a pointer bank busy. The pick
+  takes a VF below its share whether or not a victim is open, so with every
+  slot held within budget such a VF is refused and picked again every second
+  cycle, with a pointer read each time. No bench run covers this yet.
+- The SRAM clock pins lead the mean register clock by 56 to 76 ps at SS after
+  routing (36 to 53 ps at FF), against about 50 ps planned (`make
+  clock-report` on route-4).
+- The scan shift simulation has zero cell delays, so it proves the chains'
+  connection, order, polarity and clocking, and the shift timing comes from
+  the sign-off's `shift` mode.
+- The hand-off views (`make views`) were not rebuilt on route-4.
+- The locked limit `cells = 96000` is twice the requirement's "about 48,000
+  instances". It fails nothing, but it misstates the planned size.
