@@ -38,6 +38,19 @@ Bench, coverage, mutants                    15 of 15, 100% lines, 99.7% branches
 Own checks of make signoff                  scan shift, reset-x, floorplan and SLVT pass
 ==========================================  ==========================================
 
+Slack by mode and corner, sign-off (ps):
+
+=====  ======  =========  ========
+Mode   Corner  Setup      Hold
+=====  ======  =========  ========
+func   SS          +12.1     +18.0
+func   TT         +193.5     +12.5
+func   FF         +256.5      +6.2
+shift  SS        +4653.0     +18.0
+shift  TT        +4768.6     +12.5
+shift  FF        +4830.0      +6.2
+=====  ======  =========  ========
+
 Sign-off verdicts:
 
 .. code-block:: text
