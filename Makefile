@@ -43,7 +43,8 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := function model-reference check-reset-x flow-ci ci-early check-floorplan check-slvt
+CI_STEPS := function model-reference check-reset-x flow-ci ci-early check-floorplan check-slvt \
+  check-scan-ports-placed
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
@@ -52,7 +53,8 @@ ci:
 # layout, which its frozen outline, pins and macros are compared with.
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 SCAN_NETLIST = $(ECO_RESULTS)/6_final.v
-SIGNOFF_STEPS := signoff-run check-scan-shift check-reset-x check-floorplan-final check-slvt-final equivalence
+SIGNOFF_STEPS := signoff-run check-scan-shift check-scan-ports check-reset-x check-floorplan-final check-slvt-final \
+  equivalence
 FINAL_STEPS := $(SIGNOFF_STEPS) check-frozen check-frozen-faults
 
 .PHONY: signoff-base signoff-final final-flow final-steps check-frozen check-frozen-faults
@@ -67,7 +69,8 @@ FINAL_MAKE = $(MAKE) --no-print-directory FLOW_WORK=$(FLOW_PROJECT)/build/athaba
   CONFIG=signoff/athabasca_final.toml ECO_PARASITICS=$(FLOW_PROJECT)/build/signoff/eco-parasitics-final \
   VERILOG_FILES="$$(echo $(FLOW_PROJECT)/build/final/rtl/*.sv)" \
   RTL_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('design_final.json'))['files']))")" \
-  RESET_X_BUILD=build/reset_x_final SCAN_SHIFT_BUILD=build/scan_shift_final
+  RESET_X_BUILD=build/reset_x_final SCAN_SHIFT_BUILD=build/scan_shift_final \
+  SCAN_PORTS_BUILD=build/scan_ports_final
 
 final-flow: final-rtl final-tb
 	$(FINAL_MAKE) views
@@ -114,3 +117,4 @@ include flow/eco.mk
 include eco/final.mk
 include eco/final_bench.mk
 include tests/equivalence/equivalence.mk
+include tests/scan_ports/scan_ports.mk

@@ -227,8 +227,11 @@ core_rst_n  in   1      core reset, active low, asynchronous
 scan_en     in   1      scan shift enable, low in functional mode
 test_mode   in   1      selects the reset pins directly as reset, low in
                         functional mode
-scan_in     in   8      scan chain inputs
-scan_out    out  8      scan chain outputs
+scan_in     in   8      scan chain inputs, without effect while scan_en is
+                        low
+scan_out    out  8      scan chain outputs, valid only while the chains
+                        shift; in functional mode each bit follows a flop
+                        and must not be sampled
 ==========  ===  =====  =====================================================
 
 Reset at the ports

@@ -15,49 +15,37 @@ cd $here
 repair_clock_nets -max_wire_length 30
 estimate_parasitics -placement
 
-# sram clocks ahead of the registers
-# Each SRAM clock pin gets a buffer of its own, fed from the tree net whose arrival leaves the
-# pin about 50 ps before the mean register arrival at SS, so that the macros' 50 ps hold is met
-# with few buffers. The pin is 25 fF, which would slow a tree net if hung on it directly. Only
-# taps within reach of the pin are taken, and a second pass corrects each choice by the arrival
-# that the first one gave.
-set sram_lead 50
-set register_mean [mean_clock_arrival core_clk slow]
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
-
-set tree_nets {}
-set pending [list [[$block findBTerm core_clk] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend tree_nets $net
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
-    if {$cell eq "" || ![get_property $cell is_buffer]} {
-      continue
-    }
-    set output [$inst getFirstOutput]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend pending [$output getNet]
-    }
-  }
-}
-
-# Arrivals are taken at the loads of each tree net, because the wire of an upper tree level
-# carries a good part of its delay.
-set taps {}
-foreach net $tree_nets {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+# clock taps
+# The taps are the loads of every net of the register tree above the gates, with the arrival
+# there and whether the load is a buffer, because the wire of an upper tree level carries a good part of its delay.
+proc clock_taps {} {
+  set block [ord::get_db_block]
+  set ::tree_net_names {}
+  set taps {}
+  set pending [list [[$block findBTerm core_clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend ::tree_net_names [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
       lassign [$iterm getAvgXY] found x y
-      lappend taps [list $net $x $y [get_property [get_pins [$iterm getName]] arrival_max_rise]]
+      set inst [$iterm getInst]
+      set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
+      set buffer [expr {$cell ne "" && [get_property $cell is_buffer]}]
+      lappend taps [list $net $x $y [get_property [get_pins [$iterm getName]] arrival_max_rise] $buffer]
+      if {!$buffer} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
     }
   }
+  return $taps
 }
 
 # Taps within 40 um are taken first. Where none of them is within 10 ps of the target, the
@@ -81,6 +69,209 @@ proc nearest_tap {taps x y micron target} {
   }
   return $best
 }
+
+# port registers near the mean
+# Sign-off holds every register on a port path within 55.6 ps (5% of the period) of the mean
+# register arrival at each corner. The tree builder left the leaves of the dispatch slices up
+# to 60 ps early and hung the gates of the AXI4 and pipe-state slices, each with a tree of its
+# own, on late taps, so that their registers came up to 60 ps late (run route-6 read 71.6 ps at
+# SS once routed). Each group of port registers is traced up to its head, the first buffer or
+# gate on the register tree. An early head gets delay buffers at its clock input, and a late
+# one moves to an earlier tap. The aim is 25 ps by placement estimates, which leaves room for
+# what routing and the other corners add.
+set port_window 25
+set port_patterns {db_* dsp_* pipe_* axi_*}
+set port_cells {}
+foreach pin [get_fanout -from [get_ports $port_patterns -filter "direction == input"] -endpoints_only -flat] {
+  lappend port_cells [get_full_name [get_cells -of_objects $pin]]
+}
+foreach pin [get_fanin -to [get_ports $port_patterns -filter "direction == output"] -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    lappend port_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set core_clock_pins {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  dict set core_clock_pins [get_full_name $pin] 1
+}
+set port_pins {}
+foreach name [lsort -unique $port_cells] {
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_register_clock == 1"] {
+    if {[dict exists $core_clock_pins [get_full_name $pin]]} {
+      lappend port_pins [get_full_name $pin]
+    }
+  }
+}
+
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
+  if {$cell ne "" && [get_property $cell is_buffer]} {
+    return [$inst findITerm A]
+  }
+  return ""
+}
+
+# The mean counts each register midway between its early and late arrival at SS. The session
+# also holds the fast corner, whose arrivals are the early ones, so the midpoint is taken from
+# the late arrival and the 5% derates of the constraints.
+proc clock_latency {name} {
+  expr {[get_property [get_pins $name] arrival_max_rise] / 1.05}
+}
+
+# Port registers by head, with the least, greatest and mean arrival of each group.
+proc port_groups {pins} {
+  set tree [dict create]
+  foreach name $::tree_net_names {
+    dict set tree $name 1
+  }
+  set groups [dict create]
+  foreach name $pins {
+    set arrival [clock_latency $name]
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    set head ""
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set input [clock_input [$driver getInst]]
+      if {$input eq "" || [$input getNet] eq "NULL"} {
+        break
+      }
+      if {[dict exists $tree [[$input getNet] getName]]} {
+        set head [[$driver getInst] getName]
+        break
+      }
+      set net [$input getNet]
+    }
+    if {$head ne ""} {
+      dict lappend groups $head $arrival
+    }
+  }
+  set result {}
+  dict for {head arrivals} $groups {
+    lappend result [list $head [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+  }
+  return $result
+}
+
+proc port_spread {pins mean} {
+  set spread 0
+  foreach name $pins {
+    set spread [expr {max($spread, abs([clock_latency $name] - $mean))}]
+  }
+  return $spread
+}
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_delays 0
+set register_mean [mean_clock_arrival core_clk slow]
+puts [format "tree_repair: %d port registers, %.1f ps from the mean at SS before balancing" \
+  [llength $port_pins] [port_spread $port_pins $register_mean]]
+
+# late heads to earlier taps
+# Only nets that the tree builder's own buffers drive toward other buffers are taken, and each
+# takes one head a round, because a leaf net or a repair buffer's net slows with every head hung
+# on it. A move adds wire to the head, so each round measures again and moves the heads that
+# are still late.
+for {set round 0} {$round < 3} {incr round} {
+  set taps {}
+  foreach tap [clock_taps] {
+    set driver [[lindex $tap 0] getFirstOutput]
+    if {[lindex $tap 4] && $driver ne "NULL" &&
+        [string match BUFx1*f_* [[[$driver getInst] getMaster] getName]]} {
+      lappend taps $tap
+    }
+  }
+  set register_mean [mean_clock_arrival core_clk slow]
+  set moved 0
+  foreach group [port_groups $port_pins] {
+    lassign $group head low high mean count
+    if {$high <= $register_mean + $port_window} {
+      continue
+    }
+    set shift [expr {$high - $register_mean - 10}]
+    if {$low - $shift < $register_mean - $port_window} {
+      set shift [expr {$mean - $register_mean}]
+    }
+    set inst [$block findInst $head]
+    set input [clock_input $inst]
+    set input_arrival [get_property [get_pins [$input getName]] arrival_max_rise]
+    lassign [$input getAvgXY] found x y
+    set tap [nearest_tap $taps $x $y $micron [expr {$input_arrival - $shift}]]
+    if {$tap ne "" && $tap ne [$input getNet] && $tap ne [[$inst getFirstOutput] getNet]} {
+      $input disconnect
+      $input connect $tap
+      set taps [lsearch -all -inline -not -index 0 $taps $tap]
+      incr moved
+      puts [format "tree_repair: %s (%d port registers, %.1f to %.1f ps) moved to %s" \
+        $head $count $low $high [$tap getName]]
+    }
+  }
+  estimate_parasitics -placement
+  if {!$moved} {
+    break
+  }
+}
+
+# early heads behind delay buffers
+for {set round 0} {$round < 4} {incr round} {
+  set register_mean [mean_clock_arrival core_clk slow]
+  set early {}
+  foreach group [port_groups $port_pins] {
+    lassign $group head low high mean count
+    if {$low < $register_mean - $port_window && $high < $register_mean + $port_window - 15} {
+      lappend early $head
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach head $early {
+    set inst [$block findInst $head]
+    set input [clock_input $inst]
+    set upstream [$input getNet]
+    set name port_clock_delay_$port_delays
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set origin [$inst getLocation]
+    $buffer setLocation [lindex $origin 0] [lindex $origin 1]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    incr port_delays
+  }
+  estimate_parasitics -placement
+}
+set register_mean [mean_clock_arrival core_clk slow]
+puts [format "tree_repair: %d delay buffers, port registers %.1f ps from the mean at SS" \
+  $port_delays [port_spread $port_pins $register_mean]]
+foreach group [port_groups $port_pins] {
+  lassign $group head low high mean count
+  if {$low < $register_mean - $port_window || $high > $register_mean + $port_window} {
+    puts [format "tree_repair: %s still has port registers at %.1f to %.1f ps against %.1f" \
+      $head $low $high $register_mean]
+  }
+}
+
+# sram clocks ahead of the registers
+# Each SRAM clock pin gets a buffer of its own, fed from the tree net whose arrival leaves the
+# pin about 50 ps before the mean register arrival at SS, so that the macros' 50 ps hold is met
+# with few buffers. The pin is 25 fF, which would slow a tree net if hung on it directly. Only
+# taps within reach of the pin are taken, and a second pass corrects each choice by the arrival
+# that the first one gave.
+set sram_lead 50
+set register_mean [mean_clock_arrival core_clk slow]
+set taps [clock_taps]
 
 set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set sram_buffers {}

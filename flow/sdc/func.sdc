@@ -28,9 +28,10 @@ set_port_budget apb_pclk 4000 {apb_psel apb_penable apb_pwrite apb_paddr* apb_pw
 set core_scan_in {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
 set_port_budget apb_pclk 4000 {scan_in[0]}
 set_port_budget core_clk 4000 [concat $core_scan_in scan_out*]
-# The tester drives scan_in and samples scan_out at the shift rate, 10 ns or nine core periods,
-# and in this mode scan_en keeps every scan input deselected. Chain 0 starts on apb_pclk and
-# needs no exception.
+# In this mode scan_en keeps every scan input deselected, and scan_out is not sampled, since it
+# is valid only while the tester shifts the chains at 10 ns, nine core periods. The scan port
+# check proves the first and traces each scan_out to the last flop of its chain. Chain 0 starts
+# on apb_pclk and needs no exception.
 set_multicycle_path 9 -setup -from [get_ports $core_scan_in]
 set_multicycle_path 8 -hold -from [get_ports $core_scan_in]
 set_multicycle_path 9 -setup -to [get_ports scan_out*]

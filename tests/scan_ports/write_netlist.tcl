@@ -1,0 +1,3 @@
+# tap cells have no function and no Liberty view
+read_db $::env(ODB)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)
