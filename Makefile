@@ -43,10 +43,19 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := function model-reference check-reset-x flow-ci ci-early check-floorplan check-slvt \
-  check-scan-ports-placed
+# The simulations and the flow share no files, so the two lists run side by side.
+CI_FUNCTION_STEPS := function model-reference check-reset-x
+CI_FLOW_STEPS := flow-ci ci-early check-floorplan check-slvt check-scan-ports-placed
+.PHONY: ci-function ci-flow
 ci:
-	$(call run_steps,ci,$(CI_STEPS))
+	@if $(MAKE) --no-print-directory -k -j2 ci-function ci-flow; then \
+	  echo "ci: both lists passed"; else echo "ci: failed"; exit 1; fi
+
+ci-function:
+	$(call run_steps,ci-function,$(CI_FUNCTION_STEPS))
+
+ci-flow:
+	$(call run_steps,ci-flow,$(CI_FLOW_STEPS))
 
 # Both revisions are built side by side, each on its own 8 threads. Each one's sign-off and own
 # checks follow its ECO stage, and the final revision's also wait for the base revision's

@@ -649,6 +649,16 @@ the SRAM inputs as derived there. Each macro clock pin has a buffer of its own, 
 where it gives that lead, because the 25 fF pins hung directly on a tree net
 would slow the net.
 
+The port budgets count from the mean register arrival, so every register on
+a port path must be clocked within 5% of the period (55.6 ps) of that mean
+at each corner. The tree builder does not see this, and it left the leaves
+of the dispatch slices about 60 ps early and the gated register slices of
+the AXI4 and pipe-state ports about 60 ps late. After the tree, each group
+of port registers is traced to its head, the first buffer or clock gate on
+the register tree. An early head gets delay buffers at its clock input, and
+a late head is moved to an earlier tap, until every port register lies
+within 25 ps of the mean by placement estimates.
+
 Timing budgets
 --------------
 

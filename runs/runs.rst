@@ -31,9 +31,13 @@ final-1  129.492 x 207.36  placement  n/a       n/a       n/a         n/a       
 .. [4] The flow's own figures after routing. The run was stopped before its
    GDS, once route-4 superseded it.
 .. [5] A clean run of both revisions with `make signoff`. It stopped in the
-   tree (base) and in placement (final revision) when a second make, left
-   from an earlier start of the run that had been stopped, wrote into the
-   same build folder. No figures.
+   tree (base) and in placement (final revision). A second make left from an
+   earlier start was taken for the cause at the time, but the clean start of
+   commit 64bb11c stopped in the same two places with no other make running:
+   under the parallel make of both revisions, the flow's do- targets of one
+   stage ran at once, so detailed placement read the resized database before
+   it was written and the tree's copy ran before the tree. Each flow make
+   runs serially since commit 6a125bb. No figures.
 .. [6] The final revision with share lending, placed by `make final-flow`
    (commit 67f1251) and stopped after placement for lack of time. Cells and
    utilization from `flow/check_floorplan.py`.

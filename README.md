@@ -115,8 +115,10 @@ OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with
 `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13 and Python 3. The
 Murphi models also need Debian's `rumur`.
 
-The test command is `make ci`, which `.ci/run` calls. It runs, and counts in
-its last line:
+The test command is `make ci`, which `.ci/run` calls. It runs two lists side
+by side, the simulations (`make function`, `make model-reference`, `make
+check-reset-x`) and the flow steps, each counted in a line of its own, and
+its last line says whether both passed. The steps are:
 
 - `make function`: the lock, design, bench, coverage and mutant checks of
   `signoff`;
@@ -129,7 +131,8 @@ its last line:
 - `make ci-early`: `signoff run --early` on the placed database;
 - `make check-floorplan`: the placed design and the flow settings against
   the floorplan and scan targets;
-- `make check-slvt`: the SLVT share of the placed database.
+- `make check-slvt`: the SLVT share of the placed database;
+- `make check-scan-ports-placed`: the scan port proof on the placed netlist.
 
 Other targets: `make lint`, `make bench`, `make model` (both Murphi models,
 outside CI), `make place`, `make cts`, `make route-final`, `make eco` (the
@@ -180,6 +183,7 @@ The project's own checks, each seen to fail once on a bad input:
 | `make check-floorplan` | `flow/check_floorplan.py --damage` (a turned macro, a cell in a halo, a cut scan chain, a strap on M5) |
 | `make check-slvt` | a netlist with 41% SLVT cells |
 | `make check-scan-shift` | `SCAN_DAMAGE=3` (one SI pin of chain 3 left open) |
+| `make check-scan-ports` | a copy with the SE pin at the head of chain 3 tied high, and one with `scan_out[3]` fed from `db_valid` |
 | `make model-reference` | the reference model without the pick mask (7 of 14 tests fail) |
 | `make model-rules` | each rule of the Murphi models switched off in turn |
 
@@ -219,8 +223,8 @@ Misses, limits and weaknesses that stand open:
   times before it ran through, and each time `make signoff-base` was run
   again in the same folder, which kept the stages before the ECO (run record
   route-6). A clean run of both revisions (route-7) stopped in the tree and
-  in placement when a second make, left from an earlier start that had been
-  stopped, wrote into the same build folder.
+  in placement, because the flow's do- targets of one stage ran at once
+  under the parallel make of both revisions (run table, route-7).
 - The clock-gate enables of the share table are the worst setup paths
   before the ECO (-27.4 ps). The ECO stage closes them with 13 SLVT cells,
   but their cause, the share-sum refusal computed in the same cycle as the
@@ -237,11 +241,20 @@ Misses, limits and weaknesses that stand open:
 - The hold slack of route-6 is thin: +1.05 ps in func and +0.60 ps in
   `shift` at FF in sign-off. The ECO stage takes back every SLVT swap that
   would break hold, but adds no margin.
-- The multicycle paths from `scan_in[7:1]` and to `scan_out` in `func`
-  (four lines of `flow/sdc/func.sdc`) rest on the reasoning in the
-  specification, section Test: `scan_en` is held at 0 in `func`, so no
-  scan input is selected. Sign-off notes them as not proved, and the project
-  has neither a formal proof nor a testbench assertion for them yet.
+- The multicycle paths from `scan_in[7:1]` in `func` are backed by `make
+  check-scan-ports`, a SAT proof on the routed netlist that with `scan_en`
+  at 0 no register, clock gate, macro input or output depends on `scan_in`,
+  so those paths are false. The multicycle paths to `scan_out` have no
+  check inside the block that can back them: in `func` each `scan_out` bit
+  follows a flop and may change on any edge, and the exception rests on the
+  rule that nothing samples `scan_out` outside shift (Ports and registers of
+  athabasca, section Clock, reset and test). The check only shows that every
+  `scan_out` bit comes from the last flop of its chain through buffers and
+  inverters.
+- `scan_en` is held by case analysis in both modes, so its net to every
+  scan flop and clock gate is timed in neither. The tester must hold it for
+  several shift periods around each change; the scan proof covers `scan_en`
+  held at 0, not the cycle in which it changes.
 - The scan shift simulation has zero cell delays, so it proves the chains'
   connection, order, polarity and clocking, and the shift timing comes from
   the sign-off's `shift` mode.
