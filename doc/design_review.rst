@@ -239,8 +239,9 @@ requirements, the plan and the specification of the rule. A first review gave
 the cases L-2 and L-3, and a second review of the revised rule the cases LR-1
 to LR-9. The specification, section Share lending, carries every fix. Model
 tests are those of `make model-reference`, named without their class. The
-bench runs of the final revision are named `lend_*`. None of them has run yet,
-so every case that names one is covered for now by the model test alone.
+bench runs of the final revision are named `lend_*`, and every one of them
+passes in the final revision's function run (`signoff run
+signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`).
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +262,7 @@ so every case that names one is covered for now by the model test alone.
        the lend terms is derived from its range.
      - `test_allowance_stops_at_the_slot_count`,
        `test_allowance_settles_on_the_rounded_up_target`, `lend_weighted`
-       (not run yet)
+      
    * - L-3
      - medium
      - Borrowers took slots from each other, and lenders toggled between
@@ -271,7 +272,7 @@ so every case that names one is covered for now by the model test alone.
        another VF only after it has been idle through a whole tick. A VF
        lends only after a whole tick without a waiting queue.
      - `test_queue_rung_within_a_tick_is_not_taken_back`, `lend_toggle`
-       (not run yet)
+      
    * - LR-1
      - high
      - Three VFs of share 8 fill their shares. The queues of VF 0 run dry and
@@ -279,7 +280,7 @@ so every case that names one is covered for now by the model test alone.
        nothing. VFs 1 and 2 have queues waiting and no slot to take.
      - The slots in use of a VF exclude its stale idle slots, and the pool
        counts the rest of the share. Borrowers take lendable idle slots.
-     - `test_idle_share_is_lent_by_share`, `lend_weighted` (not run yet)
+     - `test_idle_share_is_lent_by_share`, `lend_weighted`
    * - LR-2
      - high
      - A VF at exactly its share with a positive allowance may borrow, so its
@@ -314,7 +315,7 @@ so every case that names one is covered for now by the model test alone.
      - The owner's slots stay out of the next decision only when the loss
        has brought it down to its share. A registered per-VF flag gives
        that standing.
-     - `lend_reclaim` (not run yet). The model counts exactly and does not
+     - `lend_reclaim`. The model counts exactly and does not
        show the case.
    * - LR-6
      - medium
@@ -324,7 +325,7 @@ so every case that names one is covered for now by the model test alone.
      - The stale rule of L-3, and with LEND at 1 the last job entry is kept
        for VFs below their share.
      - `test_take_backs_do_not_wait_for_the_rotation_of_borrowers`,
-       `lend_reclaim` (not run yet)
+       `lend_reclaim`
    * - LR-7
      - low
      - A VF below its share with its restores blocked still took part of the
@@ -341,13 +342,13 @@ so every case that names one is covered for now by the model test alone.
        LEND_STATE. The count keeps its definition, every map with a save by
        a VF below its share, because the block does not tell a lent slot
        from one left above a lowered share.
-     - `test_counts_stop_and_clear`, `lend_counters` (not run yet)
+     - `test_counts_stop_and_clear`, `lend_counters`
    * - LR-9
      - low
      - The register document said that a lowered share takes nothing away
        at once. With LEND at 1 a VF below its share takes running slots.
      - The outcome is given for both settings of CONTROL bit 1.
-     - `lend_toggle` (not run yet)
+     - `lend_toggle`
 
 With LEND at 0 the final revision equals the base revision from a core reset
 on (`test_lend_off_matches_the_base`). Every base bench run passes on the

@@ -43,7 +43,7 @@ diff -ruN a/tb/athabasca_tb.sv b/tb/athabasca_tb.sv
 diff -ruN a/tb/athabasca_tb_pkg.sv b/tb/athabasca_tb_pkg.sv
 --- a/tb/athabasca_tb_pkg.sv
 +++ b/tb/athabasca_tb_pkg.sv
-@@ -402,4 +402,6 @@
+@@ -406,4 +406,6 @@
      return consumed[queue] != latest_count[queue];
    endfunction
  
@@ -271,7 +271,7 @@ diff -ruN a/tb/lending_state.svh b/tb/lending_state.svh
 diff -ruN a/tb/lending_tests.svh b/tb/lending_tests.svh
 --- a/tb/lending_tests.svh
 +++ b/tb/lending_tests.svh
-@@ -0,0 +1,751 @@
+@@ -0,0 +1,822 @@
 +  // share lending of the final revision
 +
 +  int write_responses;
@@ -549,6 +549,77 @@ diff -ruN a/tb/lending_tests.svh b/tb/lending_tests.svh
 +    values[0] = 5;
 +    set_shares(values);
 +    quiesce(30000);
++
++    lend_stale_sweep();
++    lend_allowance_sweep();
++  endtask
++
++  // Each VF in turn fills every slot and runs dry. Once the slots are stale it uses none of them, so it lends its
++  // whole share. The maps take free or idle slots only, so no descriptor is needed.
++  task automatic lend_stale_sweep();
++    int queues [$];
++    int values [VFS];
++    any_descriptor = 1;
++
++    // a TICK write lets the running tick end on the old period, which quiesce left at 4096 cycles
++    set_tick(63);
++    cycles(4096);
++    lend_set(1);
++
++    for (int vf = 0; vf < VFS; vf++) begin
++      queues.delete();
++      queue_block(queues, vf, 1, 0, slots);
++      values = '{default: 0};
++      values[vf] = slots;
++      set_shares(values);
++      foreach (queues[index]) ring(queues[index], 2);
++      `wait_until(vf_count[vf] == slots, 4000, $sformatf("VF %0d did not take every slot: held %s", vf, held_text()))
++      `wait_until(lend_in_use[vf] == 0 && lend_quiet[vf], 4000, $sformatf("the slots of VF %0d never went stale", vf))
++
++      // no slot in use, lender, no allowance
++      apb_expect(lend_state_address(vf), 32'h0000_0040, '1);
++      lend_expect_pool(slots, 0);
++    end
++    note($sformatf("stale slots: each VF lent a share of %0d while holding every slot idle", slots));
++    lend_set(0);
++  endtask
++
++  // One queue of each VF keeps its slot while the scheduler is off. A second queue of one VF at a time waits, so
++  // that VF alone is wanting, with a weight of 1. The shares already swept are 0, so its target is the whole pool,
++  // SLOTS - 16 + v.
++  task automatic lend_allowance_sweep();
++    int holders [$];
++    int extra [$];
++    int values [VFS];
++    queue_block(holders, 0, VFS, 40, 1);
++    queue_block(extra, 0, VFS, 41, 1);
++    values = '{default: 1};
++    set_shares(values);
++    lend_set(1);
++    hold_and_ring(holders, 4);
++    foreach (holders[index]) wait_mapped(holders[index], 2000);
++    wait_quiet(20, 2000);
++    enable(0);
++
++    for (int vf = 0; vf < VFS; vf++) begin
++      ring(extra[vf], 4);
++      cycles(LEND_WINDOW);
++      if (!lend_wanting[vf] || lend_weight != 1 || lend_pool != slots - VFS + vf || lend_target[vf] != lend_pool)
++        fail($sformatf("VF %0d: the bench's weight %0d, pool %0d and target %0d differ from 1, %0d and %0d", vf,
++                       lend_weight, lend_pool, lend_target[vf], slots - VFS + vf, slots - VFS + vf));
++      lend_expect_state(vf);
++      lend_expect_pool(slots - VFS + vf, 1);
++      if (vf > 0) lend_expect_allowance(vf - 1, 0);
++      set_share(vf, 0);
++    end
++    note($sformatf("allowances of %0d to %0d reached by one wanting VF at a time", slots - VFS, slots - 1));
++
++    release_work(holders);
++    set_shares(values);
++    lend_set(0);
++    enable(1);
++    quiesce(30000);
++    any_descriptor = 0;
 +  endtask
 +
 +  // lend_counters: a lender takes its slot back and a borrower takes it again when it runs dry, in rounds
@@ -882,8 +953,6 @@ diff -ruN a/tb/lending_tests.svh b/tb/lending_tests.svh
 +    lend_checks = 1;
 +    lend_counting = 1;
 +
-+    // the base workload's pipe pace, which the quiesce of a first test leaves at 1
-+    work_period = 4;
 +    workload_lenders.delete();
 +    queue_block(workload_lenders, 0, 4, 0, 2);
 +    queue_block(busy, 4, VFS - 4, 0, 4);
@@ -1006,7 +1075,8 @@ diff -ruN a/tb/lending_tests.svh b/tb/lending_tests.svh
 +  end
 +
 +  // +then=NAME runs a second test after a core reset, so that the final bench keeps every base test within its
-+  // number of runs. It draws from the next seed, as a run of its own with +seed=(seed + 1) would.
++  // number of runs. Like a run of its own with +seed=(seed + 1), it starts from the default neighbour settings and
++  // draws from the next seed.
 +  bit final_more;
 +  bit final_second;
 +
@@ -1018,6 +1088,7 @@ diff -ruN a/tb/lending_tests.svh b/tb/lending_tests.svh
 +    final_more = 1;
 +    traffic_on = 0;
 +    lend_sticky = 0;
++    default_knobs();
 +    restart();
 +    random_state = (seed + 1) * 32'h9E37_79B9 + 32'h6A09_E667;
 +    note($sformatf("test %s after a core reset, seed %0d", name, seed + 1));
@@ -1026,7 +1097,7 @@ diff -ruN a/tb/lending_tests.svh b/tb/lending_tests.svh
 diff -ruN a/tb/pipe_model.sv b/tb/pipe_model.sv
 --- a/tb/pipe_model.sv
 +++ b/tb/pipe_model.sv
-@@ -348,6 +348,8 @@
+@@ -352,6 +352,8 @@
                       save_outstanding[slot] ? ", saving" : "", idle_reported[slot] ? ", reported idle" : "");
    endfunction
  
@@ -1035,7 +1106,7 @@ diff -ruN a/tb/pipe_model.sv b/tb/pipe_model.sv
    function automatic void map_accepted();
      int slot;
      int queue;
-@@ -377,7 +379,7 @@
+@@ -381,7 +383,7 @@
      if (restore_left[slot] > 0 || save_outstanding[slot])
        fail($sformatf("slot %0d chosen again while its previous switch is still in progress", slot));
      if (dsp_save && !occupied[slot]) fail($sformatf("map to empty slot %0d asks for a save", slot));
@@ -1044,7 +1115,7 @@ diff -ruN a/tb/pipe_model.sv b/tb/pipe_model.sv
        fail($sformatf("slot %0d saved %0d cycles after its switch ended, before its budget could run out", slot,
                       present_cycle - switch_end[slot]));
      if (!dsp_save && occupied[slot]) begin
-@@ -386,7 +388,8 @@
+@@ -390,7 +392,8 @@
        if (!idle_reported[slot])
          fail($sformatf("slot %0d unmapped without a save before the pipe reported it idle", slot));
      end

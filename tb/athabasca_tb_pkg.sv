@@ -291,6 +291,26 @@ package athabasca_tb_pkg;
     shares_stable = 1;
   endfunction
 
+  function automatic void default_knobs();
+    map_ready_percent = 100;
+    update_ready_percent = 100;
+    restore_ready_percent = 100;
+    save_gap_percent = 0;
+    work_period = 4;
+    preempt_hold = 0;
+    idle_at_accept = 0;
+    misorder_saves = 0;
+    fairness_check = 0;
+    any_descriptor = 0;
+    doorbell_gap_percent = 0;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    ar_ready_percent = 100;
+    b_gap_percent = 0;
+    r_gap_percent = 0;
+    memory_stall = 0;
+  endfunction
+
   function automatic void init_state(int unsigned seed);
     random_state = seed * 32'h9E37_79B9 + 32'h6A09_E667;
     if (random_state == 0) random_state = 1;
@@ -318,24 +338,8 @@ package athabasca_tb_pkg;
       descriptor_settle[queue] = 0;
     end
     clear_queue_state();
-    map_ready_percent = 100;
-    update_ready_percent = 100;
-    restore_ready_percent = 100;
-    save_gap_percent = 0;
-    work_period = 4;
-    preempt_hold = 0;
-    idle_at_accept = 0;
-    misorder_saves = 0;
+    default_knobs();
     misorder_stall = 0;
-    fairness_check = 0;
-    any_descriptor = 0;
-    doorbell_gap_percent = 0;
-    aw_ready_percent = 100;
-    w_ready_percent = 100;
-    ar_ready_percent = 100;
-    b_gap_percent = 0;
-    r_gap_percent = 0;
-    memory_stall = 0;
     bresp_errors_pending = 0;
     rresp_errors_pending = 0;
     error_responses_open = 0;

@@ -48,6 +48,7 @@ module pipe_model (
   int          switch_end [MAX_SLOTS];
   int          budget_zero [MAX_SLOTS];
   int          idle_report_cycle [MAX_SLOTS];
+  int          update_cycle [MAX_SLOTS];
   int          work_timer [MAX_SLOTS];
   int          finish_at [MAX_SLOTS];
 
@@ -95,6 +96,7 @@ module pipe_model (
       switch_end[slot] = 0;
       budget_zero[slot] = -1;
       idle_report_cycle[slot] = 0;
+      update_cycle[slot] = 0;
       work_timer[slot] = 0;
       finish_at[slot] = -1;
     end
@@ -183,11 +185,13 @@ module pipe_model (
            slot_count[slot] == latest_count[queue];
   endfunction
 
+  // the block passes over a slot while its update waits on the update channel, and that update can be taken
+  // between the decision and the map, so a slot with an update taken since the earliest decision is left out
   function automatic bit surely_over(int slot, int since);
     int queue;
     if (!occupied[slot] || !running(slot) || budget_zero[slot] < 0) return 0;
     queue = slot_queue[slot];
-    return budget_zero[slot] <= since && last_doorbell_cycle[queue] < since - 10 &&
+    return budget_zero[slot] <= since && last_doorbell_cycle[queue] < since - 10 && update_cycle[slot] < since - 2 &&
            slot_count[slot] == latest_count[queue];
   endfunction
 
@@ -454,6 +458,7 @@ module pipe_model (
                      slot_queue[slot]));
     check_pointer("update", queue, dsp_upd_wptr);
     slot_count[slot] = wptr_count(dsp_upd_wptr);
+    update_cycle[slot] = cycle;
     clear_update_waits(slot, queue, wptr_count(dsp_upd_wptr));
     idle_reported[slot] = 0;
   endfunction
