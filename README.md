@@ -89,17 +89,25 @@ design review (design-review record, section Share lending).
 | Item | Figure | Run |
 |---|---|---|
 | bench, 12 entries with the base runs and the lending runs | 16 of 16 items pass; latency 6 cycles, switch interval 267 cycles with lending off and on | `signoff run signoff/athabasca_final.toml --only lock,design,bench`, commit 67f1251 |
-| coverage and mutants | 100% lines, 99.7% branches; 28 of 30 mutants (93.3%), 18 of 20 control mutants (90%) | `signoff run signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`, commit 67f1251 |
+| coverage and mutants | 100% lines, 99.7% branches; 29 of 30 mutants (96.7%), 19 of 20 control mutants (95%) | `signoff run signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`, bench of commit 7056a89 (run folder h_bench2/final-function) |
 | utilization at placement, `flow/check_floorplan.py` | 58.2% (11,934 um2 of cells), against 47.5% for the base revision at the same stage | final revision placed at commit 67f1251, route-6 placed |
 | outline, 1,024 pins and 10 macros against the base revision | `FROZEN PASS` on the placed databases | `flow/check_frozen.py` on both placements |
 
-Of the four surviving mutants of the final revision, two are the staging
-write enables that `make equivalence` proves equivalent in the base revision
-(the sequencer is the same in both). Two are in the lend table and are not
-yet caught: mutant 7 holds the stale-slot term of `stale_now` at 0, and
-control mutant 95 holds bit 2 of the allowance's next value at 0. They need
-runs that check a lender's stale idle slots and an allowance of 4 or more
-exactly.
+The two surviving mutants of the final revision are the staging write
+enables that `make equivalence` proves equivalent in the base revision (the
+sequencer is the same in both). `test=lend_weighted` ends with two sweeps
+that catch the two lend-table mutants that survived before: every VF in
+turn holds every slot idle until the slots go stale and must then lend its
+whole share (LEND_STATE reads 0x40, LEND_POOL the whole pool at weight 0),
+and with the scheduler stopped each VF alone wanting slots must reach an
+allowance of SLOTS - 16 + v. The sweeps check settled values, so the
+allowance's step timing is not checked cycle by cycle, and a VF is not driven
+to borrow up to its allowance in them. A second test of an entry (`+then=`)
+starts from the default neighbour settings, but it shares the first test's
+cycle count, statistics and SRAM contents. After a lowered TICK the bench's
+lending model takes the new period at once while the running tick ends on
+the old one, so its stale and quiet judgements can come up to one old tick
+early. The sweeps wait 4,096 cycles to stay clear of this.
 
 The lending logic came out at about 23% of the base revision's cell area at
 placement, against about 8% in the requirements, mostly in the per-VF lend
@@ -208,16 +216,17 @@ Misses, limits and weaknesses that stand open:
   spare register, are caught by `test=switch`. The staging order that
   catches mutant 19 is given in Ports and registers of athabasca, section
   Requests that meet.
-- `test=switch` with `+seed=7`, which is not one of the bench's runs, stops
-  at cycle 21,314: "over-budget slot 16 taken, but over-budget slot 4 follows
-  the last victim, slot 22". The RTL is right and the bench's model is
-  wrong: at the decision, slot 4 still had a pointer update that could reach
-  the pipe, so it was no victim (specification, section Victim choice), but
-  the bench judges the victim when the map is accepted, after the pipe had
-  taken that update. The bench is not yet corrected. Seeds 3 to 20 of
-  `test=switch` and `test=random` pass apart from this one. In the same run
-  the pointer-update port took nothing for about 770 cycles while maps went
-  on, and why is not yet known.
+- `test=switch` with `+seed=7` stopped on a fault of the bench, not of the
+  RTL. The pipe model judged the victim order when the map was taken, after
+  the pipe had taken a pointer update that still waited at the decision, so
+  the block had rightly passed over that slot (specification, section Victim
+  choice). The model now leaves out a slot whose update was taken since the
+  earliest possible decision, and seeds 1 to 40 of `test=switch` and 1 to 20
+  of `test=random` pass. The model's fix is conservative, since such a slot
+  drops out of that order check altogether. The pause of the update channel
+  in that run is the bench's own 600-cycle stall of `dsp_upd_ready`, which
+  the block rides out as the channel rules require (Ports and registers of
+  athabasca, section Ports).
 - No `make signoff` has yet run through from a clean checkout. Route-6
   started from an empty build folder, but its ECO stage was changed four
   times before it ran through, and each time `make signoff-base` was run
