@@ -89,7 +89,7 @@ design review (design-review record, section Share lending).
 | Item | Figure | Run |
 |---|---|---|
 | bench, 12 entries with the base runs and the lending runs | 16 of 16 items pass; latency 6 cycles, switch interval 267 cycles with lending off and on | `signoff run signoff/athabasca_final.toml --only lock,design,bench`, commit 67f1251 |
-| coverage and mutants | 100% lines, 99.7% branches; 29 of 30 mutants (96.7%), 19 of 20 control mutants (95%) | `signoff run signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`, bench of commit 7056a89 (run folder h_bench2/final-function) |
+| coverage and mutants | 100% lines, 99.7% branches; 29 of 30 mutants (96.7%), 19 of 20 control mutants (95%) | `signoff run signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`, bench of commit 7056a89 (run record function-7056a89) |
 | utilization at placement, `flow/check_floorplan.py` | 58.2% (11,934 um2 of cells), against 47.5% for the base revision at the same stage | final revision placed at commit 67f1251, route-6 placed |
 | outline, 1,024 pins and 10 macros against the base revision | `FROZEN PASS` on the placed databases | `flow/check_frozen.py` on both placements |
 
