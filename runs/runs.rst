@@ -61,3 +61,5 @@ Records
 * `route-6.rst`: the VF-choice fix, the new macro grid and the cut clock
   wires; the ECO stage rebuilt around SLVT swaps; `SIGNOFF FAIL` on the port
   skew of `core_clk` at SS alone.
+* `function-7056a89.rst`: bench, coverage and mutants of both revisions after
+  the seed-7 correction and the lend-table sweeps.
