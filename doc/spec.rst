@@ -714,10 +714,10 @@ Every figure that rests on them is an estimate.
 
 The macro clock pins are clocked ahead of the register tree. The tree script
 aims at 50 ps at SS from placement estimates, and after routing the lead is
-61 to 83 ps at SS, 46 to 63 ps at TT and 38 to 53 ps at FF against the mean
-register clock (run route-6, `make clock-report`). The routed figures are the
-design values. A read launches by the lead early, so the descriptor and
-pointer reads have at least 1111 - 33 + 61 - 240 - 15 = 884 ps before derate
+60 to 83 ps at SS, 46 to 63 ps at TT and 38 to 53 ps at FF against the mean
+register clock (run route-8, the ECO stage's clock reports). The routed
+figures are the design values. A read launches by the lead early, so the
+descriptor and pointer reads have at least 1111 - 33 + 60 - 240 - 15 = 883 ps before derate
 for the bank multiplexer and the wire to the map register. The pointer read
 is the longer of the two, because the map register stands about 90 um east
 of the pointer banks. The paths into the macros lose the lead, which leaves
@@ -737,7 +737,7 @@ victim choice with write-back          1      registered slot flags, one-hot vic
                                               driving the write enables
 descriptor read to map register        1      SRAM clock-to-output, bank multiplexer
 pointer read to map register           1      SRAM clock-to-output, 90 um of wire
-SRAM inputs                            hold   macro clocks 61 to 83 ps early at SS
+SRAM inputs                            hold   macro clocks 60 to 83 ps early at SS
 ====================================  ======  ======================================
 
 The held counts and the shares that the victim loop reads sit beside the slot
