@@ -4,17 +4,17 @@ athabasca,bench_dispatch_latency_cycles,6
 athabasca,bench_steady_end_ns,33989
 athabasca,bench_steady_start_ns,20657
 athabasca,bench_switch_interval_cycles,267
-athabasca,cell_area_um2,10739
+athabasca,cell_area_um2,10723.6
 athabasca,core_area_um2,26128.5
 athabasca,die_area_um2,26851.5
 athabasca,excepted_endpoints,202
 athabasca,exceptions,14
-athabasca,hold_slack_ns,0.000603
+athabasca,hold_slack_ns,0.000827
 athabasca,max_delays_ns,11.111
 athabasca,multicycles,17
 athabasca,period_ns,1.111
-athabasca,power_mw,73.5475
-athabasca,setup_slack_ns,0.011612
+athabasca,power_mw,73.6242
+athabasca,setup_slack_ns,0.017167
 athabasca,synth_cells,70781
 athabasca,timed_endpoints,46884
-athabasca,wire_length_um,574619
+athabasca,wire_length_um,576583
