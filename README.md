@@ -11,48 +11,50 @@ pointer banks and two 256x64 staging banks). It is delivered in two
 revisions in one outline: the base revision, and the final revision, which
 adds work-conserving share lending.
 
-<img src="runs/route-6.png" width="240" alt="routed athabasca, route-6">
+<img src="runs/route-8.png" width="240" alt="routed athabasca, route-8">
 
-The block is not signed off. The base revision's latest run, route-6, took
-the RTL with the VF-choice fix to GDS with its ECO stage, and `signoff run`
-ended in `SIGNOFF FAIL` (28 checks pass): the port skew of `core_clk` at SS
-is 71.6 ps against 55.6 ps, and that one item stands open in
-`signoff/pending` (run record route-6). Setup, hold, IR drop, clock slew,
-DRC, LVS and the bench pass, and so do the project's own checks of `make
-signoff` (scan shift through all eight chains, four-state reset, floorplan
-and scan targets, SLVT share, equivalence proofs). The final revision has
-been specified, reviewed, simulated and placed, but not yet routed or signed
-off. The block is flat, so its flat timing is the block level's own timing.
-The table gives each target of the requirements against the latest measured
-figure.
+The base revision is signed off: its layout comes from one `make signoff`
+in a clean checkout (run route-8, commit 6a125bb), with its ECO stage and
+views, and `signoff run signoff/athabasca.toml` on that database gives
+`SIGNOFF PASS athabasca` (29 checks pass). In the clean run itself the
+sign-off step failed only on the row of `signoff/pending` that still held
+the port skew of `core_clk` open, which that run had closed (54.4 ps against
+55.6 ps at SS). The row was removed in commit 0904a8a, and the pass comes
+from the sign-off command run again on the same database from that commit,
+with the bench of commit 7056a89. The project's own checks of `make signoff`
+(scan shift through all eight chains, the scan port proof, four-state reset,
+floorplan and scan targets, SLVT share, equivalence proofs) passed in the
+clean run. The final revision was built in the same run and is not signed
+off (section Final revision). Release 1.0 has not been built, because it
+needs both revisions signed off. The block is flat, so its flat timing is
+the block level's own timing. The table gives each target of the
+requirements against the measured figure.
 
-| Target | Required | Base revision, route-6 | Final revision |
+| Target | Required | Base revision, route-8 | Final revision |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1111 ps, slack >= 0 | +11.6 ps in func after the ECO stage (13 cells to SLVT); +164.3 ps at TT, +244.2 ps at FF | not routed |
-| hold at FF, func and shift | >= 0 | +1.1 ps in func and +0.6 ps in shift at FF; +3.5 ps at SS | not routed |
-| APB clock | 10 ns, asynchronous | bounded crossings; constrained, crossings and sdc checks pass | not routed |
-| scan shift | 100 MHz, eight chains | eight chains of 1,383 or 1,384 flops; shift timing and `make check-scan-shift` pass | not routed |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1111 ps, slack >= 0 | +17.2 ps in func after the ECO stage (42 cells to SLVT); +180.0 ps at TT, +240.1 ps at FF | see section Final revision |
+| hold at FF, func and shift | >= 0 | +1.4 ps in func and +0.8 ps in shift at FF | see section Final revision |
+| APB clock | 10 ns, asynchronous | bounded crossings; constrained, crossings and sdc checks pass | not signed off |
+| scan shift | 100 MHz, eight chains | eight chains of 1,383 or 1,384 flops; shift timing, `make check-scan-shift` and `make check-scan-ports` pass | not signed off |
 | doorbell to dispatch, idle queue, slot free | <= 9 cycles | 6 cycles (bench `test=latency`) | 6 cycles, lending off and on |
 | one save plus one restore, memory at 20 cycles | <= 320 cycles | 267 cycles (bench `test=workload`) | 267 cycles, lending off and on |
 | decision rate | one per cycle | one per cycle (bench `test=rates`) | one per cycle |
-| size | about 48,000 instances, SLOTS 24 to 48 | 70,791 cells synthesized at SLOTS = 24 (plan corrected, see the specification) | 91,888 placed cells |
+| size | about 48,000 instances, SLOTS 24 to 48 | 70,781 cells synthesized at SLOTS = 24 (plan corrected, see the specification), 75,785 placed | 95,073 placed cells at global route |
 | outline | 1.6:1, long edges east and west | 129.492 x 207.36 um, frozen | the same, `FROZEN PASS` at placement |
-| utilization | 52% at RTL freeze, about 56% for the final revision | 53.0% routed (`flow/check_floorplan.py`, tap cells counted) | 58.2% at placement |
-| SLVT share | <= 28% of instances | 0.89% | not routed |
-| signal layers | M1 to M7 | M2 to M7, routing check passes | not routed |
-| power straps | M8 and M9 only | M8 and M9, rails fed from M9, grid check passes | not routed |
-| static IR drop | <= 3% per rail | 1.81% VDD (11.4 mV, staging bank 0), 1.75% VSS | not routed |
-| DRC and LVS | clean | drc, lvs and routing pass, 0 router violations | not routed |
-| clock slew | 60 ps at TT | 34.0 ps at TT; port skew 71.6 ps at SS against 55.6 ps, open | not routed |
+| utilization | 52% at RTL freeze, about 56% for the final revision | 52.9% routed (`flow/check_floorplan.py`, tap cells counted) | 58.2% at placement (commit 67f1251) |
+| SLVT share | <= 28% of instances | 0.88% | not signed off |
+| signal layers | M1 to M7 | M2 to M7, routing check passes | not signed off |
+| power straps | M8 and M9 only | M8 and M9, rails fed from M9, grid check passes | not signed off |
+| static IR drop | <= 3% per rail | 1.81% VDD (11.4 mV, staging bank 0), 1.75% VSS | not signed off |
+| DRC and LVS | clean | drc, lvs and routing pass, 0 router violations | not signed off |
+| clock slew | 60 ps at TT | 33.5 ps at TT | not signed off |
+| port skew of core_clk | 55.6 ps (5% of the period) | 54.4 ps at SS, 38.8 at TT, 30.0 at FF | not signed off |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 96.7% and 95% (`make function`) | 93.3% and 90% |
+| mutants | 85% of 30, 70% of 20 in control logic | 96.7% and 95% | 96.7% and 95% |
 
-The base revision's figures come from the sign-off run of route-6, whose
-flow is that of commit d9a717a and whose RTL is that of commit 4f26afa
-(`make signoff-base` with `--record`, also in `runs/signoff.csv`), and the
-final revision's from the runs listed in section
-Final revision (commit 67f1251). Release 1.0 has not been built: it needs
-both revisions signed off from one `make signoff` in a clean checkout.
+The base revision's figures come from the sign-off run on route-8's
+database (run record route-8, also in `runs/signoff.csv`), and the final
+revision's from the runs listed in section Final revision.
 
 ## RTL freeze
 
@@ -227,17 +229,22 @@ Misses, limits and weaknesses that stand open:
   in that run is the bench's own 600-cycle stall of `dsp_upd_ready`, which
   the block rides out as the channel rules require (Ports and registers of
   athabasca, section Ports).
-- No `make signoff` has yet run through from a clean checkout. Route-6
-  started from an empty build folder, but its ECO stage was changed four
-  times before it ran through, and each time `make signoff-base` was run
-  again in the same folder, which kept the stages before the ECO (run record
-  route-6). A clean run of both revisions (route-7) stopped in the tree and
-  in placement, because the flow's do- targets of one stage ran at once
-  under the parallel make of both revisions (run table, route-7).
+- The base revision's `SIGNOFF PASS` is not the verdict of the clean run's
+  own sign-off step, which failed on the stale pending row, but of the
+  sign-off command run again on that run's database after the row was
+  removed (run record route-8). Earlier clean runs did not run through:
+  route-6 kept its stages before the ECO over four reruns of the ECO stage,
+  and route-7 stopped because the flow's do- targets of one stage ran at
+  once under the parallel make of both revisions.
+- The port skew of `core_clk` has 1.2 ps of margin at SS. Its worst register
+  lies behind an APB path, one of 13 that sign-off counts as port registers
+  and the tree script's balance step does not, because the script takes only
+  the doorbell, dispatch, pipe-state and AXI4 ports (run record route-8).
 - The clock-gate enables of the share table are the worst setup paths
-  before the ECO (-27.4 ps). The ECO stage closes them with 13 SLVT cells,
-  but their cause, the share-sum refusal computed in the same cycle as the
-  write, is an RTL matter and stays (run record route-6).
+  before the ECO (-27.7 ps in route-8, -27.4 ps in route-6). The ECO stage
+  closes them with SLVT cells (42 in route-8), but their cause, the
+  share-sum refusal computed in the same cycle as the write, is an RTL
+  matter and stays (run records route-6 and route-8).
 - Sign-off's `ir` check adds each macro's power from the limits to the power
   that its Liberty view gives, so it takes the macros at about 1.6 and 2
   times the specification's 4 and 2.5 mW (specification, section Power). Its
@@ -247,9 +254,9 @@ Misses, limits and weaknesses that stand open:
 - The final revision's lending logic is about 23% of the base revision's
   cell area at placement, against about 8% expected (section Final
   revision). Its layout past placement, its views and its sign-off are open.
-- The hold slack of route-6 is thin: +1.05 ps in func and +0.60 ps in
-  `shift` at FF in sign-off. The ECO stage takes back every SLVT swap that
-  would break hold, but adds no margin.
+- The hold slack is thin: +1.4 ps in func and +0.8 ps in `shift` at FF in
+  route-8's sign-off. The ECO stage takes back every SLVT swap that would
+  break hold, but adds no margin.
 - The multicycle paths from `scan_in[7:1]` in `func` are backed by `make
   check-scan-ports`, a SAT proof on the routed netlist that with `scan_en`
   at 0 no register, clock gate, macro input or output depends on `scan_in`,
