@@ -23,6 +23,7 @@ route-4  129.492 x 207.36  GDS, ECO   +12.1     0         +6.2        0         
 route-6  129.492 x 207.36  GDS, ECO   +11.6     0         +0.6 [7]_   0         0            n/a        53.0% [2]_
 route-7  129.492 x 207.36  tree       n/a       n/a       n/a         n/a       n/a          n/a        n/a [5]_
 final-1  129.492 x 207.36  placement  n/a       n/a       n/a         n/a       n/a          91,888     58.2% [6]_
+route-8  129.492 x 207.36  GDS, ECO   +17.2     0         +0.8 [8]_   0         0            n/a        52.9% [2]_
 =======  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
 
 .. [2] Sign-off figures, with parasitics extracted from the layout.
@@ -43,6 +44,9 @@ final-1  129.492 x 207.36  placement  n/a       n/a       n/a         n/a       
    utilization from `flow/check_floorplan.py`.
 .. [7] In shift at FF; +1.05 ps in func at FF. Instances with fill were not
    counted in this run (75,917 placed standard cells without taps and fill).
+.. [8] In shift at FF; +1.4 ps in func at FF. The base revision of the clean
+   run of both revisions, `SIGNOFF PASS` once the stale pending row was
+   removed. The final revision of the same run is in its record.
 .. [1] As the flow reports it, macros included, on the first RTL drop at
    SLOTS = 32. The placer raised its target density from 0.62 to 0.77.
 
@@ -61,5 +65,7 @@ Records
 * `route-6.rst`: the VF-choice fix, the new macro grid and the cut clock
   wires; the ECO stage rebuilt around SLVT swaps; `SIGNOFF FAIL` on the port
   skew of `core_clk` at SS alone.
+* `route-8.rst`: the clean run of both revisions; the port registers of
+  `core_clk` balanced after the tree; `SIGNOFF PASS` for the base revision.
 * `function-7056a89.rst`: bench, coverage and mutants of both revisions after
   the seed-7 correction and the lend-table sweeps.
