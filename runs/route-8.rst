@@ -97,5 +97,43 @@ SS, 46 to 63 ps at TT and 38 to 53 ps at FF, which the specification takes
 as the design values. Clock slew is 45.7 ps at SS at the clock pin of
 descriptor bank 3.
 
+Final revision
+--------------
+
+The final revision ran beside the base revision through the same flow. Its
+tree took 54 minutes, most of it in hold repair (4,473 hold buffers, +2.5%
+of area, against 4,775 endpoints that missed hold by up to 136 ps after the
+port balance, at scan inputs of the write FIFO). The balance left its port
+registers within 26.5 ps of the mean by placement estimates. Global routing
+had no overflow (34.2% of the resources), detailed routing ended with 0
+violations after 32 minutes, and `flow/check_floorplan.py` reads 63.8%
+utilization on the routed database (95,073 cells at global route).
+
+With the sign-off parasitics the routed final revision had -6.5 ps of setup
+and -24.9 ps of hold at FF (-1,032 ps in total). The worst hold paths run
+from the AXI4 read-data inputs to the registers of the read-data slice
+(`axi_rdata[36]` to `u_ws_sequencer.u_read_data_port.u_spare.q[36]`,
+-21.1 ps in func), whose clock the balance left late of the mean while
+their input delay counts from the mean at 0 ps minimum. The ECO stage
+closed setup with 17 SLVT swaps (+10.5 ps) and hold with the resizer (+5.1
+ps, 131 cells new or resized), which needs new wires. Its router stopped in
+the repair pass with DRT-1231 at the scan-enable pin of
+`u_scheduler.u_slot_table.slot_valid[7]`, a cell that it had not changed,
+after the wires of 1,628 neighbouring nets had been removed. The fallback
+removed every signal wire and routed again, and left 936 violations after
+64 passes (429 shorts, 404 end-of-line keep-outs, mostly on M2 and M3), so
+the stage stopped and `make signoff` ended without views, sign-off or own
+checks for the final revision.
+
+What the next run of the final revision needs:
+
+* a hold margin at the input ports of the AXI4 and pipe-state slices in the
+  tree stage's repair, or a balance that keeps those registers at or ahead
+  of the mean, so that routing leaves no hold miss for the ECO stage;
+* an ECO router retry that removes the wires of the nets at the pin named
+  by DRT-1231 and routes again, as the sign-off tool's notes describe,
+  before it falls back to routing every signal wire;
+* the APB ports in the balance step's list of port registers.
+
 Left unchecked or thin: the hold slack is under 1.5 ps at FF in both modes,
 and the port skew has 1.2 ps of margin at SS.

@@ -41,7 +41,7 @@ requirements against the measured figure.
 | decision rate | one per cycle | one per cycle (bench `test=rates`) | one per cycle |
 | size | about 48,000 instances, SLOTS 24 to 48 | 70,781 cells synthesized at SLOTS = 24 (plan corrected, see the specification), 75,785 placed | 95,073 placed cells at global route |
 | outline | 1.6:1, long edges east and west | 129.492 x 207.36 um, frozen | the same, `FROZEN PASS` at placement |
-| utilization | 52% at RTL freeze, about 56% for the final revision | 52.9% routed (`flow/check_floorplan.py`, tap cells counted) | 58.2% at placement (commit 67f1251) |
+| utilization | 52% at RTL freeze, about 56% for the final revision | 52.9% routed (`flow/check_floorplan.py`, tap cells counted) | 63.8% routed before the ECO stage (route-8) |
 | SLVT share | <= 28% of instances | 0.88% | not signed off |
 | signal layers | M1 to M7 | M2 to M7, routing check passes | not signed off |
 | power straps | M8 and M9 only | M8 and M9, rails fed from M9, grid check passes | not signed off |
@@ -113,10 +113,17 @@ early. The sweeps wait 4,096 cycles to stay clear of this.
 
 The lending logic came out at about 23% of the base revision's cell area at
 placement, against about 8% in the requirements, mostly in the per-VF lend
-counters and allowance arithmetic. At that growth the routed utilization
-would be near 64%, above the 56% expected, and the final revision has not yet
-been taken past placement: its tree, routing, ECO stage, views and sign-off
-are open.
+counters and allowance arithmetic. In route-8 the final revision was routed
+with 0 router violations and no global-route overflow at 63.8% utilization
+(`flow/check_floorplan.py` on the routed database before its ECO stage),
+above the 56% expected. With the sign-off parasitics its setup was -6.5 ps
+and its hold -24.9 ps at FF, at the AXI4 read-data slices behind input ports
+(`axi_rdata` to `u_read_data_port.u_spare`). The ECO stage closed setup with
+17 SLVT swaps and hold with hold buffers that need new wires, and its router
+then stopped with DRT-1231 at a pin that it had not touched; the fallback
+that routes every signal wire again left 936 violations after 64 passes.
+The final revision therefore has no views, sign-off or own checks from
+route-8, and is not signed off (run record route-8).
 
 ## Building and testing
 
@@ -252,8 +259,10 @@ Misses, limits and weaknesses that stand open:
   is read by the tool, not a fault of the design, and nothing is changed for
   it.
 - The final revision's lending logic is about 23% of the base revision's
-  cell area at placement, against about 8% expected (section Final
-  revision). Its layout past placement, its views and its sign-off are open.
+  cell area at placement, against about 8% expected, and the routed final
+  revision stands at 63.8% utilization against about 56%. Its ECO stage
+  failed in route-8, so its views, its sign-off and its own checks are open
+  (section Final revision).
 - The hold slack is thin: +1.4 ps in func and +0.8 ps in `shift` at FF in
   route-8's sign-off. The ECO stage takes back every SLVT swap that would
   break hold, but adds no margin.
