@@ -135,7 +135,9 @@ Murphi models also need Debian's `rumur`.
 The test command is `make ci`, which `.ci/run` calls. It runs two lists side
 by side, the simulations (`make function`, `make model-reference`, `make
 check-reset-x`) and the flow steps, each counted in a line of its own, and
-its last line says whether both passed. The steps are:
+its last line says whether both passed. From an empty build folder and an
+empty HOME it took 16 minutes on this machine (`.ci/run` at commit 39f3db7).
+The steps are:
 
 - `make function`: the lock, design, bench, coverage and mutant checks of
   `signoff`;
@@ -157,13 +159,14 @@ repair on the routed database with the sign-off parasitics), `make views`
 (the hand-off views), `make check-scan-shift` (a shift through all eight
 chains of the final netlist), `make clock-report` (insertion delay and skew
 at the port registers and the SRAMs), `make equivalence` (the proofs of the
-two equivalent mutants) and `make signoff`.
+two equivalent mutants), `make check-scan-ports` (the scan port proof on the
+routed netlist, with its two damage cases) and `make signoff`.
 
 `make signoff` builds both revisions side by side, each on eight threads,
 from the checkout to GDS with their ECO stages and views. For each it runs
 `signoff run` (every check, both modes, SS, TT and FF with extracted
 parasitics) and the project's own checks on the routed block: the scan shift
-simulation, the four-state reset simulation, the floorplan and scan target
+simulation, the scan port proof, the four-state reset simulation, the floorplan and scan target
 script with utilization, the SLVT share and the equivalence proofs. The
 final revision adds `make check-frozen`, which holds its outline, every pin
 (name, layer, position) and every macro (name, position, orientation) to the
