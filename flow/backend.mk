@@ -11,6 +11,12 @@ BACKEND_SETTINGS = PROJECT_ROOT=$(FLOW_PROJECT) PROJECT_SDC=flow/sdc/func.sdc \
   SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=10 \
   SLEW_MARGIN=20 CAP_MARGIN=10
 
+# The final revision's variant reads the constraints again once the tree is balanced (see
+# flow/cts/tree_repair.tcl). The base revision keeps the tree stage it was signed off with.
+TREE_REREAD_SDC ?= 0
+BACKEND_SETTINGS += TREE_REREAD_SDC=$(TREE_REREAD_SDC)
+TREE_SETTINGS = $(if $(filter 1,$(TREE_REREAD_SDC)),TREE_REREAD_SDC=1)
+
 # routing
 BACKEND_SETTINGS += PRE_DETAIL_ROUTE_TCL=$(FLOW_PROJECT)/flow/route/fill_rows.tcl
 
@@ -29,7 +35,7 @@ $(BACKEND_TARGETS): SHELL := /bin/bash
 $(BACKEND_TARGETS): .SHELLFLAGS := -e -o pipefail -c
 
 cts: place
-	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),place,$(BACKEND_ORFS) do-4_1_cts do-4_cts,4_cts.odb)
+	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),place,$(BACKEND_ORFS) do-4_1_cts do-4_cts,4_cts.odb,$(TREE_SETTINGS))
 
 grt: cts
 	$(call flow_stage,grt,$(FLOW_GRT_INPUTS),cts,$(BACKEND_ORFS) do-5_1_grt,5_1_grt.odb)

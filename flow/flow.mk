@@ -28,11 +28,12 @@ FLOW_PLACE_INPUTS = $(FLOW_SETTINGS) $(call flow_files,flow/scan/stitch.tcl)
 
 # A stage runs again when the content of its inputs or of the stage before it changes. File
 # dates are no guide, because every checkout is laid down afresh.
-# $(1) stage, $(2) inputs, $(3) stage before, $(4) ORFS targets, $(5) result
+# $(1) stage, $(2) inputs, $(3) stage before, $(4) ORFS targets, $(5) result, $(6) settings of
+# one revision's variant that the stage reads, if any
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
 	@cd $(FLOW_PROJECT) && hash=$$( { sha256sum $(sort $(2)); echo '$(FLOW_DONT_USE)'; \
-	  $(if $(3),cat $(FLOW_STAMPS)/$(3).hash;) } | sha256sum | cut -d' ' -f1 ); \
+	  $(if $(6),echo '$(6)';) $(if $(3),cat $(FLOW_STAMPS)/$(3).hash;) } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(FLOW_RESULTS)/$(5) ] && [ "$$(cat $(FLOW_STAMPS)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \

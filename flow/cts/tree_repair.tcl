@@ -374,6 +374,28 @@ while {$difference > $step / 2 && $::apb_clock_delays < 40} {
 puts [format "tree_repair: %d buffers at the apb_pclk root, %.1f ps from core_clk at SS" \
   $::apb_clock_delays $difference]
 
+# constraints read again
+# The port budgets count from the register pin nearest the mean arrival, which the constraints
+# chose when they were read at the top of this script, before the port registers were balanced
+# and the SRAM and apb_pclk clocks were moved. On run route-8's final revision that pin was a
+# register of the AXI4 write-data spare slice, and once routed the flow read hold at +4.3 ps
+# where sign-off, which chooses the pin on the routed tree (a dispatch register 23 ps ahead
+# of the read-data slice at FF), read -24.9 ps at the input ports of the read-data, save and
+# doorbell slices. Read again, the constraints choose the pin on the tree as it now stands. The base revision's flow does this only where
+# TREE_REREAD_SDC is 1, so that it rebuilds the database it was signed off with.
+if {[info exists ::env(TREE_REREAD_SDC)] && $::env(TREE_REREAD_SDC) == 1} {
+  estimate_parasitics -placement
+  set here [pwd]
+  cd $::env(PROJECT_ROOT)
+  source $::env(PROJECT_SDC)
+  cd $here
+  foreach key [lsort [array names ::clock_arrival::chosen core_clk,*]] {
+    puts [format "tree_repair: core_clk budgets from %s at %.1f ps, mean %.1f ps (SS)" \
+      [lindex [split $key ,] 1] [expr {[get_property $::clock_arrival::chosen($key) arrival_max_rise] / 1.05}] \
+      [mean_clock_arrival core_clk slow]]
+  }
+}
+
 # hold margin at the srams
 # The SRAM Liberty is typical only, so the hold check at the macros gets 15 ps more than the
 # 8 ps of the constraints. An uncertainty set on a pin replaces the clock's for both checks, so

@@ -52,6 +52,38 @@ proc snapshot {} {
   return [list $cells $nets]
 }
 
+# Removes the wires of every net on the cells within a row and 1 um of inst, inst included,
+# from the cells binned by x in ::neighbours, and gives the number of wires removed.
+proc rip_around {block inst row_height micron} {
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $micron}]
+  set x_high [expr {[$box xMax] + $micron}]
+  set y_low [expr {[$box yMin] - $row_height}]
+  set y_high [expr {[$box yMax] + $row_height}]
+  set ripped 0
+  for {set x [expr {$x_low / $::neighbour_bin}]} {$x <= $x_high / $::neighbour_bin} {incr x} {
+    if {![dict exists $::neighbours $x]} {
+      continue
+    }
+    foreach other [dict get $::neighbours $x] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
+          || [$other_box yMax] <= $y_low || [$other_box yMin] >= $y_high} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+      }
+    }
+  }
+  return $ripped
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
@@ -224,46 +256,20 @@ if {$route_repair} {
   # an untouched flop). The nets of every cell within a row and 1 um of a changed one are
   # routed again too.
   set micron [$block getDbUnitsPerMicron]
-  set bin [expr {5 * $micron}]
-  set neighbours {}
+  set ::neighbour_bin [expr {5 * $micron}]
+  set ::neighbours {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      dict lappend neighbours $x $inst
+    for {set x [expr {[$box xMin] / $::neighbour_bin}]} {$x <= [$box xMax] / $::neighbour_bin} {incr x} {
+      dict lappend ::neighbours $x $inst
     }
   }
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set reach [expr {$micron}]
   set ripped 0
   foreach name [dict keys $changed_cells] {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x_low [expr {[$box xMin] - $reach}]
-    set x_high [expr {[$box xMax] + $reach}]
-    set y_low [expr {[$box yMin] - $row_height}]
-    set y_high [expr {[$box yMax] + $row_height}]
-    for {set x [expr {$x_low / $bin}]} {$x <= $x_high / $bin} {incr x} {
-      if {![dict exists $neighbours $x]} {
-        continue
-      }
-      foreach other [dict get $neighbours $x] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
-            || [$other_box yMax] <= $y_low || [$other_box yMin] >= $y_high} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-          }
-          odb::dbWire_destroy [$net getWire]
-          incr ripped
-        }
-      }
+    if {$inst ne "NULL"} {
+      incr ripped [rip_around $block $inst $row_height $micron]
     }
   }
   puts $report "neighbour nets with wires removed: $ripped"
@@ -283,18 +289,47 @@ if {$route_repair} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args OR_SEED -or_seed 1
   append_env_var route_args OR_K -or_k 1
-  # If a pin still has no access point, every signal wire is removed and the whole block is
-  # routed again on the global routes.
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-                -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args} message]} {
-    puts $report "detailed routing stopped ($message), every signal wire removed"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  # A pin that has no access point stops the router (DRT-1231). On route-8's final revision
+  # that was the scan-enable pin of an untouched flop beside the neighbours ripped above. The
+  # pin is read from the router's messages, the wires of every net on its cell and on the
+  # cells beside it are removed, and the router runs again, up to eight times. Only then is
+  # every signal wire removed and the whole block routed again on the global routes; on
+  # route-8 that stalled at 936 violations.
+  set attempt 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+                         -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args} message]
+    set messages [utl::teeStringEnd]
+    if {!$failed} {
+      break
     }
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args
+    incr attempt
+    set pin ""
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin
+    puts $report "detailed routing stopped ($message) at pin [expr {$pin eq {} ? {unknown} : $pin}]"
+    flush $report
+    if {$pin eq "" || $attempt > 8} {
+      puts $report "every signal wire removed"
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args
+      break
+    }
+    # The router gives the database's name, whose brackets may or may not be escaped.
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set cell [$block findInst $name]
+    if {$cell eq "NULL"} {
+      set cell [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$cell eq "NULL"} {
+      error "eco: no cell for pin $pin"
+    }
+    puts $report "wires removed at $pin and its neighbours: [rip_around $block $cell $row_height $micron]"
   }
   if {![design_is_routed]} {
     error "eco: nets left unrouted"
