@@ -66,7 +66,7 @@ SIGNOFF_STEPS := signoff-run check-scan-shift check-scan-ports check-reset-x che
   equivalence
 FINAL_STEPS := $(SIGNOFF_STEPS) check-frozen check-frozen-faults
 
-.PHONY: signoff-base signoff-final final-flow final-steps check-frozen check-frozen-faults
+.PHONY: signoff-base signoff-final final-flow final-steps check-frozen check-frozen-faults check-reset-x-final
 signoff:
 	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-final
 
@@ -79,13 +79,17 @@ FINAL_MAKE = $(MAKE) --no-print-directory FLOW_WORK=$(FLOW_PROJECT)/build/athaba
   VERILOG_FILES="$$(echo $(FLOW_PROJECT)/build/final/rtl/*.sv)" \
   RTL_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('design_final.json'))['files']))")" \
   RESET_X_BUILD=build/reset_x_final SCAN_SHIFT_BUILD=build/scan_shift_final \
-  SCAN_PORTS_BUILD=build/scan_ports_final TREE_REREAD_SDC=1
+  SCAN_PORTS_BUILD=build/scan_ports_final TREE_REREAD_SDC=1 RESET_X_ELABORATE=1
 
 final-flow: final-rtl final-tb
 	$(FINAL_MAKE) views
 
 signoff-final: eco final-flow
 	$(FINAL_MAKE) final-steps
+
+# the final revision's reset check on its own, which its fault case runs
+check-reset-x-final: final-rtl
+	$(FINAL_MAKE) check-reset-x
 
 final-steps:
 	$(call run_steps,signoff-final,$(FINAL_STEPS))

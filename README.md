@@ -143,7 +143,14 @@ The steps are:
   `signoff`;
 - `make model-reference`: the reference model's unit tests;
 - `make check-reset-x`: a four-state Icarus simulation in which no control
-  output may be unknown after reset;
+  output may be unknown after reset. Icarus Verilog 13 cannot elaborate the
+  final revision's lending RTL (variable-index selects of packed 2-D
+  arrays), so the final revision's run of it (`make check-reset-x-final`,
+  and its step in `make signoff`) simulates the RTL as Yosys elaborates it
+  (`read_slang`, `proc`, `write_verilog`) with the same bench. That form
+  differs from the source's own four-state behaviour: an unknown `if`
+  select there merges both branches where the source takes its else
+  branch, and no other difference has been checked;
 - `make flow-ci`: synthesis, floorplan and global placement, failing on an
   unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply pin;
@@ -199,6 +206,7 @@ The project's own checks, each seen to fail once on a bad input:
 | Check | Bad input that made it fail |
 |---|---|
 | `make check-reset-x` | `tests/faults/reset_x_lost_reset.patch` (a lost reset in the dispatch unit) |
+| `make check-reset-x-final` (the final revision's reset check on the elaborated RTL) | the same patch, under the lending patch (a `[[fault]]` of `signoff/athabasca_final.toml`) |
 | `make flow-ci` | a damaged copy with two unknown SDC names, an output delay removed, overlapping unfixed macros and a disconnected supply pin |
 | `make check-floorplan` | `flow/check_floorplan.py --damage` (a turned macro, a cell in a halo, a cut scan chain, a strap on M5) |
 | `make check-slvt` | a netlist with 41% SLVT cells |
