@@ -46,23 +46,23 @@ clocks, a derate of 0.95 and 1.05 on cells and nets, and 0.90 and 1.10 on
 the SRAM macros. Its clock tree starts at the pin. The timing models give the
 insertion delay of each clock as its shortest and longest clock tree path to
 any clock pin of the block, SRAM macros and clock gates included. For the
-rising edge they read as follows in the views of run route-8, which is `make
-signoff` of both revisions from a clean checkout of commit 6a125bb.
+rising edge they read as follows in the views of run route-10, which is
+`make signoff` of both revisions from a clean checkout of commit b5c34b5.
 
 =========  ======  ============  ============
 Clock      Corner  Base          Final
 =========  ======  ============  ============
-core_clk   SS      333 to 571    not built
-core_clk   TT      250 to 420    not built
-core_clk   FF      201 to 336    not built
-apb_pclk   SS      416 to 429    not built
-apb_pclk   TT      308 to 318    not built
-apb_pclk   FF      244 to 252    not built
+core_clk   SS      333 to 571    309 to 521
+core_clk   TT      250 to 420    232 to 387
+core_clk   FF      201 to 336    186 to 313
+apb_pclk   SS      416 to 429    390 to 403
+apb_pclk   TT      308 to 318    289 to 298
+apb_pclk   FF      244 to 252    229 to 236
 =========  ======  ============  ============
 
 The port budgets count from the mean clock arrival at the registers of
 `core_clk`. The table gives that mean, the farthest port register from it
-and the lead of the SRAM clock pins ahead of it (run route-8). The mean and
+and the lead of the SRAM clock pins ahead of it (run route-10). The mean and
 the port registers are taken from the sign-off check `clocks`, the SRAM lead
 from the clock report of the ECO stage.
 
@@ -73,7 +73,9 @@ Revision  Corner  Mean arrival  Worst port register  SRAM lead
 base      SS      434.2         54.4                 60.4 to 82.8
 base      TT      322.5         38.8                 45.8 to 62.8
 base      FF      260.4         30.0                 37.7 to 52.5
-final     all     not built
+final     SS      410.7         40.0                 59.7 to 85.0
+final     TT      305.2         29.4                 47.1 to 62.7
+final     FF      246.6         23.8                 40.5 to 53.3
 ========  ======  ============  ===================  ==============
 
 To use the port budgets as they stand, the top clocks the block's
@@ -150,7 +152,7 @@ Pins
 The pins are placed by edge, each interface beside the logic that it feeds.
 Positions are pin centres from the lower-left corner of the die, on the west
 and east edges in y and on the north and south edges in x, as read from the
-abstract of the base revision in run route-8.
+abstract of the base revision in run route-10.
 
 =====  =====  ========================================  ====  ================
 Edge   Layer  Interface                                 Pins  Span
@@ -169,9 +171,11 @@ south  M5     `scan_out[7:0]`                           8     75.8 to 118.4
 
 The pin positions are frozen with the outline, and the final revision has
 the same pins in the same places. `make check-frozen` holds every pin of the
-final revision to the base revision's by name, layer and position. It has
-passed on the placed databases of both revisions (run final-1) and has not
-yet run on a routed final revision.
+final revision to the base revision's by name, layer and position, and
+every macro by name, position and orientation. It passed on the signed
+databases of run route-10 (`FROZEN PASS`, the outline, 1,024 pins and 10
+macros), and the sign-off check `frozen` of the final revision passed on
+pins, pin order and outline.
 
 Supply
 ------
@@ -194,7 +198,7 @@ and the package, belongs to the chip and adds to it. The chip must hold its
 own part within what its limit leaves after this share.
 
 The figures below come from the sign-off checks `ir` and `power` of run
-route-8, at SS on the bench's workload run. Each 256x64 macro is taken at
+route-10, at SS on the bench's workload run. Each 256x64 macro is taken at
 4 mW and each 256x32 macro at 2.5 mW on top of the power that its Liberty
 view gives. The macro part is therefore an upper bound, and every figure in
 the table is an estimate.
@@ -202,10 +206,10 @@ the table is an estimate.
 ========================  ================  ================
 Item                      Base              Final
 ========================  ================  ================
-IR drop, VDD              1.81% (11.4 mV)   not built
-IR drop, VSS              1.75% (11.0 mV)   not built
-power                     73.6 mW           not built
-of which in the macros    59.6 mW           not built
+IR drop, VDD              1.81% (11.4 mV)   1.83% (11.5 mV)
+IR drop, VSS              1.75% (11.0 mV)   1.75% (11.0 mV)
+power                     73.6 mW           75.8 mW
+of which in the macros    59.6 mW           59.6 mW
 ========================  ================  ================
 
 Scan
@@ -225,21 +229,20 @@ Every flop of the block is a scan flop on one of eight chains. Each flop has
 only an inverting output, so a chain inverts when its length is odd. Chain 0
 starts with the `apb_pclk` flops, followed by a lockup latch and the
 `core_clk` flops. The scan shift check (`make check-scan-shift`) of run
-route-8 found these chains in the base revision.
+route-10 found these chains.
 
-=======  =====  ==============  ==========================================
-Chain    Flops  Polarity        Clocks
-=======  =====  ==============  ==========================================
-0        1384   non-inverting   90 `apb_pclk` flops, lockup latch, 1294
-                                `core_clk` flops
-1 to 5   1384   non-inverting   `core_clk`
-6, 7     1383   inverting       `core_clk`
-=======  =====  ==============  ==========================================
-
-The final revision has more flops. In run route-8 its placement stitched
-1,527 flops on each of chains 0 to 3 and 1,526 on each of chains 4 to 7. The
-polarity of these chains is not yet confirmed, because the scan shift check
-has not run on that revision.
+========  =======  =====  ==============  ======================================
+Revision  Chain    Flops  Polarity        Clocks
+========  =======  =====  ==============  ======================================
+base      0        1384   non-inverting   90 `apb_pclk` flops, lockup latch,
+                                          1294 `core_clk` flops
+base      1 to 5   1384   non-inverting   `core_clk`
+base      6, 7     1383   inverting       `core_clk`
+final     0        1527   inverting       90 `apb_pclk` flops, lockup latch,
+                                          1437 `core_clk` flops
+final     1 to 3   1527   inverting       `core_clk`
+final     4 to 7   1526   non-inverting   `core_clk`
+========  =======  =====  ==============  ======================================
 
 A shift runs as follows:
 
@@ -372,61 +375,48 @@ Sign-off status
 ---------------
 
 Only `SIGNOFF PASS` from `signoff run` with a revision's configuration signs
-that revision off. The results of run route-8 are these.
+that revision off. The results of run route-10 are these.
 
 =================================  ==================  ==================
 Item                               Base                Final
 =================================  ==================  ==================
-verdict in the clean run           `SIGNOFF FAIL`      not run
-verdict, open items emptied        `SIGNOFF PASS`      not run
-checks passed                      29 of 29            not run
-setup at SS, func                  +17.2 ps            not built
-hold at FF, func                   +1.39 ps            not built
-hold at FF, shift                  +0.83 ps            not built
-port skew of `core_clk` at SS      54.4 ps             not built
+verdict in the clean run           `SIGNOFF PASS`      `SIGNOFF PASS`
+verdict with `--release`           `SIGNOFF PASS`      `SIGNOFF PASS`
+checks passed                      30 (4 n/a)          31 (3 n/a)
+setup at SS, func                  +17.2 ps            +0.3 ps
+hold at FF, func                   +1.39 ps            +3.49 ps
+hold at FF, shift                  +0.83 ps            +3.49 ps
+port skew of `core_clk` at SS      54.4 ps             40.0 ps
 (limit 55.6 ps)
-clock slew at TT (limit 60 ps)     33.5 ps             not built
-IR drop, DRC, LVS, routing         pass                not run
-outline, pins and macros frozen    not applicable      not run
+clock slew at TT (limit 60 ps)     33.5 ps             34.0 ps
+IR drop, DRC, LVS, routing         pass                pass
+outline, pins and macros frozen    not applicable      pass
+project's own checks               6 of 6              8 of 8
 =================================  ==================  ==================
 
-The base revision failed on a single item of the `clocks` check. The list of
-open items in `signoff/pending` still named the port skew of `core_clk` at
-SS, which now passes, and the command fails an open item under which
-nothing fails. Every measured figure of the base revision meets its limit,
-and the project's own checks of `make signoff` pass (scan shift, scan ports,
-four-state reset, floorplan, SLVT share and equivalence, 6 of 6). With the
-list emptied at commit 0904a8a, `signoff run signoff/athabasca.toml` on the
-same database gives `SIGNOFF PASS` with the same figures.
-
-The final revision stopped in its ECO stage, and route-8 made no signed
-database, views or sign-off for it. The cause is given in Known limits.
+The checks that had nothing to judge are the antenna rules (the kit has
+none), rebuilt views (none is committed), levels (no hardened block inside)
+and, for the base revision, the frozen layout. The project's own checks are
+the scan shift, the scan port proof, the four-state reset, the floorplan
+script, the SLVT share and the equivalence proofs, and for the final
+revision the frozen layout and its two damage cases. The clean run before
+it, route-9 at commit 4943046, gave the same figures for both revisions.
 
 Known limits
 ------------
 
-* The base revision's `SIGNOFF PASS` comes from the sign-off command run
-  again on route-8's database once the stale open item was removed, not
-  from the clean run's own sign-off step (section Sign-off status). The
-  final revision is not signed off.
-* The final revision has no views, clock reports or sign-off from run
-  route-8. It was routed with no router violations, but with the sign-off
-  parasitics its hold slack was -24.9 ps (1,032 ps in total) before the ECO
-  stage. The stage closed setup with 17 SLVT swaps and hold with 105 hold
-  buffers, which need new wires. The router's repair pass then stopped with
-  DRT-1231 (no access point at the SE pin of
-  `u_scheduler.u_slot_table.slot_valid[7]`), the stage removed every signal
-  wire and routed again, and 936 violations were left after 64 passes, most
-  of them shorts (429) and end-of-line keep-outs (404) on M2 and M3. The
-  stage stops on router violations. The views, the sign-off run and the
-  project's own checks of the final revision (scan shift, scan ports,
-  four-state reset, floorplan, SLVT share, equivalence and the frozen layout)
-  therefore did not run.
-* The margins of the base revision are thin (run route-8). Its port
-  registers of `core_clk` lie up to 54.4 ps from the mean at SS against
-  55.6 ps, and its hold slack at FF is +1.39 ps in `func` and +0.83 ps in
-  `shift`. The block adds no hold margin for the top beyond the 8 ps of hold
-  uncertainty.
+* The final revision's setup slack at SS is +0.3 ps, and the base
+  revision's port registers of `core_clk` lie up to 54.4 ps from the mean at
+  SS against 55.6 ps (run route-10). The hold slack at FF is +1.39 ps in
+  `func` and +0.83 ps in `shift` in the base revision and +3.49 ps in the
+  final revision. The block adds no hold margin for the top beyond the 8 ps
+  of hold uncertainty.
+* The final revision's SRAM clock pins lead the mean register arrival by
+  59.7 to 85.0 ps at SS, up to 2 ps beyond the base revision's 60 to 83 ps
+  that the *Athabasca-HWS specification* gives as design values (section
+  Timing budgets, SRAM); each revision is signed off with its leads as built.
+* The final revision's four-state reset check runs on the RTL as Yosys
+  elaborates it, because Icarus Verilog 13 cannot elaborate the lending RTL.
 * The kit's SRAM models are typical only, so every figure of a path through
   the SRAM macros at SS and FF is an estimate. The macros are the kit's
   abstract fakeram cells, and the GDS holds no layout for them.

@@ -716,7 +716,10 @@ The macro clock pins are clocked ahead of the register tree. The tree script
 aims at 50 ps at SS from placement estimates, and after routing the lead is
 60 to 83 ps at SS, 46 to 63 ps at TT and 38 to 53 ps at FF against the mean
 register clock (run route-8, the ECO stage's clock reports). The routed
-figures are the design values. A read launches by the lead early, so the
+figures are the design values. The final revision's routed lead is 59.7 to
+85.0 ps at SS, 47.1 to 62.7 ps at TT and 40.5 to 53.3 ps at FF (run
+route-10); its 2 ps more at SS is inside the margins that its sign-off
+timing shows. A read launches by the lead early, so the
 descriptor and pointer reads have at least 1111 - 33 + 60 - 240 - 15 = 883 ps before derate
 for the bank multiplexer and the wire to the map register. The pointer read
 is the longer of the two, because the map register stands about 90 um east

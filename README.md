@@ -11,50 +11,46 @@ pointer banks and two 256x64 staging banks). It is delivered in two
 revisions in one outline: the base revision, and the final revision, which
 adds work-conserving share lending.
 
-<img src="runs/route-8.png" width="240" alt="routed athabasca, route-8">
+<img src="runs/route-10.png" width="240" alt="routed athabasca, final revision, route-10">
 
-The base revision is signed off: its layout comes from one `make signoff`
-in a clean checkout (run route-8, commit 6a125bb), with its ECO stage and
-views, and `signoff run signoff/athabasca.toml` on that database gives
-`SIGNOFF PASS athabasca` (29 checks pass). In the clean run itself the
-sign-off step failed only on the row of `signoff/pending` that still held
-the port skew of `core_clk` open, which that run had closed (54.4 ps against
-55.6 ps at SS). The row was removed in commit 0904a8a, and the pass comes
-from the sign-off command run again on the same database from that commit,
-with the bench of commit 7056a89. The project's own checks of `make signoff`
-(scan shift through all eight chains, the scan port proof, four-state reset,
-floorplan and scan targets, SLVT share, equivalence proofs) passed in the
-clean run. The final revision was built in the same run and is not signed
-off (section Final revision). Release 1.0 has not been built, because it
-needs both revisions signed off. The block is flat, so its flat timing is
-the block level's own timing. The table gives each target of the
-requirements against the measured figure.
+Both revisions are signed off, and this is release 1.0, built from commit
+b5c34b5. One `make signoff` in a clean checkout of that commit (run
+route-10) built both revisions to GDS, with their ECO stages and their
+views, and its sign-off steps gave `SIGNOFF PASS athabasca` and `SIGNOFF
+PASS athabasca_final`. The project's own checks of `make signoff` passed
+for both revisions: 6 of 6 for the base revision, and 8 of 8 for the final
+revision with the frozen-layout script and its two damage cases. `signoff
+run --release` on the same databases gave `SIGNOFF PASS` for both
+revisions, with nothing open. The clean run before it, route-9 at commit
+4943046, gave the same figures; its recorded rows are those of
+`runs/signoff.csv`. The block is flat, so its flat timing is the block
+level's own timing. The table gives each target of the requirements
+against the measured figure.
 
-| Target | Required | Base revision, route-8 | Final revision |
+| Target | Required | Base revision, route-10 | Final revision, route-10 |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1111 ps, slack >= 0 | +17.2 ps in func after the ECO stage (42 cells to SLVT); +180.0 ps at TT, +240.1 ps at FF | see section Final revision |
-| hold at FF, func and shift | >= 0 | +1.4 ps in func and +0.8 ps in shift at FF | see section Final revision |
-| APB clock | 10 ns, asynchronous | bounded crossings; constrained, crossings and sdc checks pass | not signed off |
-| scan shift | 100 MHz, eight chains | eight chains of 1,383 or 1,384 flops; shift timing, `make check-scan-shift` and `make check-scan-ports` pass | not signed off |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1111 ps, slack >= 0 | +17.2 ps in func after the ECO stage (42 cells to SLVT); +180.0 ps at TT, +240.1 ps at FF | +0.3 ps in func after the ECO stage (37 cells to SLVT); +177.4 ps at TT, +240.9 ps at FF |
+| hold at FF, func and shift | >= 0 | +1.4 ps in func and +0.8 ps in shift at FF | +3.5 ps in func and in shift at FF |
+| APB clock | 10 ns, asynchronous | bounded crossings; constrained, crossings and sdc checks pass | the same checks pass |
+| scan shift | 100 MHz, eight chains | eight chains of 1,383 or 1,384 flops; shift timing, `make check-scan-shift` and `make check-scan-ports` pass | eight chains of 1,526 or 1,527 flops; the same checks pass |
 | doorbell to dispatch, idle queue, slot free | <= 9 cycles | 6 cycles (bench `test=latency`) | 6 cycles, lending off and on |
 | one save plus one restore, memory at 20 cycles | <= 320 cycles | 267 cycles (bench `test=workload`) | 267 cycles, lending off and on |
 | decision rate | one per cycle | one per cycle (bench `test=rates`) | one per cycle |
-| size | about 48,000 instances, SLOTS 24 to 48 | 70,781 cells synthesized at SLOTS = 24 (plan corrected, see the specification), 75,785 placed | 95,073 placed cells at global route |
-| outline | 1.6:1, long edges east and west | 129.492 x 207.36 um, frozen | the same, `FROZEN PASS` at placement |
-| utilization | 52% at RTL freeze, about 56% for the final revision | 52.9% routed (`flow/check_floorplan.py`, tap cells counted) | 63.8% routed before the ECO stage (route-8) |
-| SLVT share | <= 28% of instances | 0.88% | not signed off |
-| signal layers | M1 to M7 | M2 to M7, routing check passes | not signed off |
-| power straps | M8 and M9 only | M8 and M9, rails fed from M9, grid check passes | not signed off |
-| static IR drop | <= 3% per rail | 1.81% VDD (11.4 mV, staging bank 0), 1.75% VSS | not signed off |
-| DRC and LVS | clean | drc, lvs and routing pass, 0 router violations | not signed off |
-| clock slew | 60 ps at TT | 33.5 ps at TT | not signed off |
-| port skew of core_clk | 55.6 ps (5% of the period) | 54.4 ps at SS, 38.8 at TT, 30.0 at FF | not signed off |
+| size | about 48,000 instances, SLOTS 24 to 48 | 70,781 cells synthesized at SLOTS = 24 (plan corrected, see the specification), 75,785 placed | 86,896 cells synthesized, 95,301 placed |
+| outline | 1.6:1, long edges east and west | 129.492 x 207.36 um, frozen | the same; pins, pin order and outline kept (sign-off `frozen`), macros too (`make check-frozen`) |
+| utilization | 52% at RTL freeze, about 56% for the final revision | 52.9% routed (`flow/check_floorplan.py`, tap cells counted) | 63.9% routed (`flow/check_floorplan.py`), above the 56% expected |
+| SLVT share | <= 28% of instances | 0.88% | 2.97% (2,834 of 95,301 cells) |
+| signal layers | M1 to M7 | M2 to M7, routing check passes | the same |
+| power straps | M8 and M9 only | M8 and M9, rails fed from M9, grid check passes | the same |
+| static IR drop | <= 3% per rail | 1.81% VDD (11.4 mV, staging bank 0), 1.75% VSS | 1.83% VDD (11.5 mV), 1.75% VSS (11.0 mV) |
+| DRC and LVS | clean | drc, lvs and routing pass, 0 router violations | the same |
+| clock slew | 60 ps at TT | 33.5 ps at TT | 34.0 ps at TT |
+| port skew of core_clk | 55.6 ps (5% of the period) | 54.4 ps at SS, 38.8 at TT, 30.0 at FF | 40.0 ps at SS, 29.4 at TT, 23.8 at FF |
 | coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 96.7% and 95% | 96.7% and 95% |
 
-The base revision's figures come from the sign-off run on route-8's
-database (run record route-8, also in `runs/signoff.csv`), and the final
-revision's from the runs listed in section Final revision.
+The figures come from the sign-off steps of route-10 (run record route-10;
+the recorded rows of `runs/signoff.csv` are route-9's and equal them).
 
 ## RTL freeze
 
@@ -93,7 +89,7 @@ design review (design-review record, section Share lending).
 | bench, 12 entries with the base runs and the lending runs | 16 of 16 items pass; latency 6 cycles, switch interval 267 cycles with lending off and on | `signoff run signoff/athabasca_final.toml --only lock,design,bench`, commit 67f1251 |
 | coverage and mutants | 100% lines, 99.7% branches; 29 of 30 mutants (96.7%), 19 of 20 control mutants (95%) | `signoff run signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`, bench of commit 7056a89 (run record function-7056a89) |
 | utilization at placement, `flow/check_floorplan.py` | 58.2% (11,934 um2 of cells), against 47.5% for the base revision at the same stage | final revision placed at commit 67f1251, route-6 placed |
-| outline, 1,024 pins and 10 macros against the base revision | `FROZEN PASS` on the placed databases | `flow/check_frozen.py` on both placements |
+| outline, 1,024 pins and 10 macros against the base revision | `FROZEN PASS` on the signed databases, and `FROZEN FAIL` on a copy with a moved macro and on one with a moved pin | `make check-frozen check-frozen-faults` in route-10's `make signoff` |
 
 The two surviving mutants of the final revision are the staging write
 enables that `make equivalence` proves equivalent in the base revision (the
@@ -113,17 +109,18 @@ early. The sweeps wait 4,096 cycles to stay clear of this.
 
 The lending logic came out at about 23% of the base revision's cell area at
 placement, against about 8% in the requirements, mostly in the per-VF lend
-counters and allowance arithmetic. In route-8 the final revision was routed
-with 0 router violations and no global-route overflow at 63.8% utilization
-(`flow/check_floorplan.py` on the routed database before its ECO stage),
-above the 56% expected. With the sign-off parasitics its setup was -6.5 ps
-and its hold -24.9 ps at FF, at the AXI4 read-data slices behind input ports
-(`axi_rdata` to `u_read_data_port.u_spare`). The ECO stage closed setup with
-17 SLVT swaps and hold with hold buffers that need new wires, and its router
-then stopped with DRT-1231 at a pin that it had not touched; the fallback
-that routes every signal wire again left 936 violations after 64 passes.
-The final revision therefore has no views, sign-off or own checks from
-route-8, and is not signed off (run record route-8).
+counters and allowance arithmetic, and the routed final revision stands at
+63.9% utilization (`flow/check_floorplan.py`), above the 56% expected.
+
+Route-8 left the final revision with -24.9 ps of hold at FF at the AXI4
+read-data inputs, where its own flow had seen +4.3 ps: the tree stage chose
+the register that the port budgets count from before it balanced the port
+registers, and that register came out 77 ps late of the mean. Its tree stage
+now reads the constraints again after the balance (run record route-9). In
+route-9 and route-10 the flow and sign-off both read +3.5 ps of hold, and
+the ECO stage closed setup from -15.6 ps to +0.3 ps at SS with 37 SLVT swaps
+and no new wire. The final revision is signed off (`SIGNOFF PASS
+athabasca_final`, run records route-9 and route-10).
 
 ## Building and testing
 
@@ -196,8 +193,9 @@ folder).
 
 ## Open items
 
-Only `SIGNOFF PASS` from `signoff run signoff/athabasca.toml` signs the block
-off. Open items stand in `signoff/pending` with their figures. The sign-off
+Only `SIGNOFF PASS` from `signoff run signoff/athabasca.toml` signs the base
+revision off, and only `SIGNOFF PASS` from `signoff run
+signoff/athabasca_final.toml` the final revision. Open items stand in `signoff/pending` with their figures. The sign-off
 command reads a single list of open items, so the bench's misses stand there
 too.
 
@@ -247,13 +245,12 @@ Misses, limits and weaknesses that stand open:
   in that run is the bench's own 600-cycle stall of `dsp_upd_ready`, which
   the block rides out as the channel rules require (Ports and registers of
   athabasca, section Ports).
-- The base revision's `SIGNOFF PASS` is not the verdict of the clean run's
-  own sign-off step, which failed on the stale pending row, but of the
-  sign-off command run again on that run's database after the row was
-  removed (run record route-8). Earlier clean runs did not run through:
-  route-6 kept its stages before the ECO over four reruns of the ECO stage,
-  and route-7 stopped because the flow's do- targets of one stage ran at
-  once under the parallel make of both revisions.
+- Earlier clean runs did not all run through: route-6 kept its stages
+  before the ECO over four reruns of the ECO stage, route-7 stopped because
+  the flow's do- targets of one stage ran at once under the parallel make of
+  both revisions, and route-8's final revision stopped in its ECO stage.
+  Route-9's machine was lost before its release runs ended, so release 1.0
+  comes from route-10.
 - The port skew of `core_clk` has 1.2 ps of margin at SS. Its worst register
   lies behind an APB path, one of 13 that sign-off counts as port registers
   and the tree script's balance step does not, because the script takes only
@@ -271,11 +268,31 @@ Misses, limits and weaknesses that stand open:
   it.
 - The final revision's lending logic is about 23% of the base revision's
   cell area at placement, against about 8% expected, and the routed final
-  revision stands at 63.8% utilization against about 56%. Its ECO stage
-  failed in route-8, so its views, its sign-off and its own checks are open
-  (section Final revision).
+  revision stands at 63.9% utilization against about 56% (section
+  Final revision).
+- The final revision's setup slack at SS is +0.3 ps after the ECO stage
+  (route-10), which leaves no margin.
+- The ECO stage's repair with new wires does not route clean. On route-8's
+  final database the router stops with DRT-1231 at the scan-enable pin of
+  `u_scheduler.u_slot_table.slot_valid[7]` even with no change made; with
+  the retry that removes the wires at that cell and its neighbours it gets
+  past that error, but with route-8's 131 new hold cells it stalls at 936
+  violations (121 without removing the neighbours' wires). Route-9 and
+  route-10 needed no new wire, but a run whose ECO stage needs one would
+  stop there (run record route-9).
+- The final revision's tree stage reads the constraints again after the
+  port balance (`TREE_REREAD_SDC=1`); the base revision does not, so that it
+  keeps the tree stage it was signed off with. Its reference register for
+  the port budgets is therefore chosen before the balance; the base
+  revision's sign-off (route-8 to route-10) shows no miss from it, but its
+  flow's port timing is not read on the tree as built.
+- Icarus Verilog 13 cannot elaborate the final revision's lending RTL
+  (variable-index selects of packed 2-D arrays in the share and lend
+  tables), so the final revision's four-state reset check simulates the RTL
+  as Yosys elaborates it, not the source (section Building and testing).
+  In route-9, before that change, the check could not run.
 - The hold slack is thin: +1.4 ps in func and +0.8 ps in `shift` at FF in
-  route-8's sign-off. The ECO stage takes back every SLVT swap that would
+  the base revision, +3.5 ps in both modes in the final revision (route-10). The ECO stage takes back every SLVT swap that would
   break hold, but adds no margin.
 - The multicycle paths from `scan_in[7:1]` in `func` are backed by `make
   check-scan-ports`, a SAT proof on the routed netlist that with `scan_en`
