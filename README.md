@@ -133,7 +133,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs two lists side
 by side, the simulations (`make function`, `make model-reference`, `make
 check-reset-x`) and the flow steps, each counted in a line of its own, and
 its last line says whether both passed. From an empty build folder and an
-empty HOME it took 16 minutes on this machine (`.ci/run` at commit 39f3db7).
+empty HOME it took 21 minutes on this machine (`.ci/run` at commit 68ae22d).
 The steps are:
 
 - `make function`: the lock, design, bench, coverage and mutant checks of
