@@ -82,5 +82,7 @@ Records
   both revisions; the ECO stage's router experiments on route-8's database.
 * `route-10.rst`: release 1.0, the clean run of commit b5c34b5 with both
   revisions' `--release` runs.
+* `lending-area.rst`: area-1, the final revision's area by unit and by
+  lending function at synthesis, against the base revision (release 1.0).
 * `function-7056a89.rst`: bench, coverage and mutants of both revisions after
   the seed-7 correction and the lend-table sweeps.

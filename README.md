@@ -311,5 +311,7 @@ Misses, limits and weaknesses that stand open:
 - The scan shift simulation has zero cell delays, so it proves the chains'
   connection, order, polarity and clocking, and the shift timing comes from
   the sign-off's `shift` mode.
-- The locked limit `cells = 96000` is twice the requirement's "about 48,000
-  instances". It fails nothing, but it misstates the planned size.
+- The limit `cells = 96000` is a ceiling of twice the requirements' estimate
+  of about 48,000 instances, not the planned size. The planned size and the
+  cell counts that it gives are derived in the specification (Athabasca-HWS
+  specification, section Slot count and cell count).
