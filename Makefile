@@ -79,7 +79,7 @@ FINAL_MAKE = $(MAKE) --no-print-directory FLOW_WORK=$(FLOW_PROJECT)/build/athaba
   VERILOG_FILES="$$(echo $(FLOW_PROJECT)/build/final/rtl/*.sv)" \
   RTL_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('design_final.json'))['files']))")" \
   RESET_X_BUILD=build/reset_x_final SCAN_SHIFT_BUILD=build/scan_shift_final \
-  SCAN_PORTS_BUILD=build/scan_ports_final TREE_REREAD_SDC=1 RESET_X_ELABORATE=1
+  SCAN_PORTS_BUILD=build/scan_ports_final TREE_REREAD_SDC=1
 
 final-flow: final-rtl final-tb
 	$(FINAL_MAKE) views

@@ -237,11 +237,18 @@ Share lending
 The lending rule of the final revision was reviewed in the same way, from the
 requirements, the plan and the specification of the rule. A first review gave
 the cases L-2 and L-3, and a second review of the revised rule the cases LR-1
-to LR-9. The specification, section Share lending, carries every fix. Model
+to LR-9. The area redesign of the lending logic, which serves one VF per cycle and
+divides for the allowance, was reviewed the same way by a fresh reviewer from
+the requirements, the plan and the revised section, and gave the cases R3-1
+to R3-9. The specification, section Share lending, carries every fix. Model
 tests are those of `make model-reference`, named without their class. The
-bench runs of the final revision are named `lend_*`, and every one of them
-passes in the final revision's function run (`signoff run
-signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`).
+bench runs of the final revision are named `lend_*`. On the redesigned RTL
+every one of them passes in the final revision's function run (`signoff run
+signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`)
+except the run of `lend_off` followed by `lend_workload`, which stands open
+in the bench's pending list: after the bench raises TICK to 4095 it judges a
+slot that went stale under the earlier 32-cycle tick against the new period,
+while the rule keeps a stale slot stale for as long as it stays idle.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +266,9 @@ signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`).
        and wrapped from 0 to 63.
      - The counter rises only when a x W < P x s and falls only when
        a x W >= P x s + W, and it stops at 0 and at `SLOTS`. Every width of
-       the lend terms is derived from its range.
+       the lend terms is derived from its range. Release 1.1 replaced the
+       step by the division of the allowance pipeline, which writes the
+       rounded-up target at once, and the widths were derived again for it.
      - `test_allowance_stops_at_the_slot_count`,
        `test_allowance_settles_on_the_rounded_up_target`, `lend_weighted`
       
@@ -296,7 +305,9 @@ signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`).
        allowance overshoots and cycles.
      - Both comparisons are stated. The direction is formed in the odd cycle
        from the allowance that stands until the step in the next even cycle,
-       so no step uses an older allowance.
+       so no step uses an older allowance. Release 1.1 replaced the step and
+       both comparisons by the division of the allowance pipeline, which
+       sets the allowance to ceil(P x min(s, W) / W) in one write.
      - `test_allowance_settles_on_the_rounded_up_target`
    * - LR-4
      - medium
@@ -350,8 +361,123 @@ signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`).
      - The outcome is given for both settings of CONTROL bit 1.
      - `lend_toggle`
 
+   * - R3-1
+     - medium
+     - A quiet VF of share 4 holds 2 running and 2 stale slots, so it lends 2
+       while it holds its share. A doorbell for one of its context-saved
+       queues comes while one job entry is free and borrowers on short slices
+       keep the others full. The last entry is kept for VFs below their
+       share, so the VF waits for the sequencer to retire a job instead of
+       9 cycles, while a lender whose stale slots were lent is served at
+       once.
+     - No RTL change, because release 1.0 behaves the same and the take-back
+       bound is given for a VF below its share. The specification states
+       the case and its bound, eligibility once a job has retired and two
+       entries are free, and no longer says that a lender with a doorbell is
+       below its share.
+     - specification only
+   * - R3-2
+     - medium
+     - The section listed no clear of the division stages. The turn of a
+       wanting VF just before a clear of CONTROL bit 1 then seemed to write
+       its allowance after the clear, where no later turn replaces it, so the
+       VF could go on borrowing. After a core reset the stage registers,
+       which have no reset, seemed able to write an unknown allowance.
+     - No fault in the RTL, the section now states it. Both division stages
+       carry a valid bit that a core reset and the enable at 0 clear, a stage
+       without it gives 0, and the allowances are cleared while the enable
+       is 0 and written only while it is 1. The may-borrow standing is 0 from
+       the third cycle with the enable at 0 (f + 2).
+     - specification only. `lend_toggle` reads every LEND_STATE[v] as 0 after
+       a clear under traffic, which shows a late write only when one of the
+       two turns before the clear is a wanting VF's.
+   * - R3-3
+     - low
+     - The section did not say whether the set or the clear of the quiet flag
+       wins at a tick. If the set won, a VF with every slot stale and a queue
+       waiting in the tick cycle was a lender and wanting at once, the only
+       way to the dividend of 48 x 48 + 47 in the range table. For W = 0 the
+       dividend is -1, outside the stated range.
+     - No RTL change. The clear wins in the RTL, so no VF is a lender and
+       wanting in one turn and P + W <= `SLOTS`. The section states this, the
+       dividend range of 0 to 599 (4,095, from -1, for W = 0, whose quotient
+       is not used) and an allowance of at most `SLOTS` - 1. The dividend
+       register keeps its 12 bits.
+     - specification only
+   * - R3-4
+     - low
+     - Pool 8, and VF 1 (share 2) was wanting alone, so W = 2. VF 4 (share
+       16) becomes wanting after its turn. In the next sweep both get 8, a
+       sum of 16 where the section allowed 9, and VF 1 can borrow on it until
+       its next turn.
+     - The bound of one slot above the pool per wanting VF but one is stated
+       for a pool, weight, shares and classes of one sweep with no change of
+       input. The general bound, each allowance at most the pool that it was
+       divided from, is stated too.
+     - `test_allowance_stops_at_the_slot_count` for the bound of one
+       allowance. The sum is specification only.
+   * - R3-5
+     - low
+     - With one job entry free, a VF at s + a whose waiting queue is not
+       context-saved and whose only open slots are its own over-budget ones
+       seemed eligible. It would be chosen, refused for want of an entry for
+       the save, and chosen again every second cycle until a job retired.
+     - No fault in the RTL, the section now states it. While one entry is
+       free, over-budget slots leave the groups and the own and borrow
+       classes of every VF at or above its share, so such a VF has no open
+       class and is not chosen. The sentence on refused candidates now allows
+       the single refusal that a class seen one cycle late can cost.
+     - specification only
+   * - R3-6
+     - low
+     - Borrowing on a fallen allowance was limited to the decisions up to
+       m + 50, where m is the first cycle after which no input of the lend
+       table changes. Every borrow changes the borrower's held count and
+       moves m on, so the sentence limited nothing.
+     - The limit is stated from the pipeline. Every decision from cycle
+       x + 51 on uses held counts and stale flags of cycle x or later only,
+       and every decision from x + 50 on uses shares and flags of cycle x or
+       later only, whatever changes meanwhile. m is kept for the register fields.
+     - `test_settle_bound` (the standing follows one change within 51
+       cycles, 50 for a flag). Every `lend_*` run checks each borrow, while
+       the shares stand, against the highest target of the last 160 cycles.
+   * - R3-7
+     - low
+     - LEND named both CONTROL bit 1 and the counter register LEND[v], so a
+       write meant to clear the counters could be read as a write to the
+       enable.
+     - The section calls CONTROL bit 1 the lend enable and uses the name
+       LEND only in LEND[v], the counter register. The register names of the
+       interface stay.
+     - specification only
+   * - R3-8
+     - low
+     - The class rule made a VF quiet after a whole tick with no queue
+       waiting, while the rule for a set made VFs quiet from the first tick
+       after the write, which can come one cycle later.
+     - One rule, that of the RTL. Quiet intervals count only cycles with the
+       enable at 1, so the first one after a set starts in cycle e, and the
+       first tick from e on can make a VF quiet after less than a tick. Later
+       intervals are whole ticks.
+     - specification only
+   * - R3-9
+     - low
+     - The changes of the enable were not given by cycle. Stopping "from the
+       cycle after" conflicted with two more lending decisions. It was open
+       whether take-backs of running slots, the reserved entry and counting
+       applied to those decisions, and whether a set acts from the decision
+       in cycle e or e + 1.
+     - Every rule is stated by the cycle of the decision, as the RTL has it.
+       Decisions from cycle e to f - 1 follow the lending rules and are
+       counted. Those in cycles f and f + 1 can still borrow on the old
+       standing, without take-backs of running slots, the reserved entry or
+       counting, and from f + 2 the base rules apply.
+     - specification only. `lend_toggle` sets and clears the enable under
+       traffic, but its counter checks accept either outcome for the
+       decisions next to each change.
+
 With LEND at 0 the final revision equals the base revision from a core reset
-on (`test_lend_off_matches_the_base`). Every base bench run passes on the
-final revision with LEND at 0, in `signoff run signoff/athabasca_final.toml
---only lock,design,bench` (16 of 16 items, doorbell to dispatch in 6 cycles,
-267 cycles a save and restore pair).
+on (`test_lend_off_matches_the_base`). The final revision's bench, in
+`signoff run signoff/athabasca_final.toml --only lock,design,bench`, passes
+15 of 16 items on the redesigned RTL (doorbell to dispatch in 6 cycles, 267
+cycles a save and restore pair), with the miss above.

@@ -295,12 +295,15 @@ three registers are undecoded. An access to them is refused with
 LEND may be changed while traffic runs. The decision in the cycle in which
 the core sees the write still uses the old setting.
 
-* Setting LEND starts lending over the following cycles. The pool and
-  weight follow within two cycles, a VF without waiting queues can lend from
-  the first scheduler tick after the write, and the allowances then rise by
-  one slot every second cycle. From the first decision after the core sees
-  the write, a VF below its share can take a running slot from a VF above its
-  share, with a save.
+* Setting LEND starts lending over the following cycles. A VF without
+  waiting queues can lend from the first scheduler tick after the write. The
+  lending state is formed for one VF per cycle, so the pool and weight follow
+  once per sweep of sixteen cycles, and each allowance moves to its target in
+  one write. Every field of LEND_STATE and LEND_POOL settles within 50 cycles
+  of the last change of its inputs. From the first decision after the core
+  sees the write, a VF below its share can take a running slot from a VF
+  above its share, with a save. The cycles are given in the *Athabasca-HWS
+  specification*, section Share lending (final revision).
 * Clearing LEND stops lending and take-backs of running slots from the next
   cycle, and clears the allowances, pool and weight. The decisions of the two
   cycles after the one in which the core sees the write can still lend a slot
@@ -415,8 +418,6 @@ Known limits
   59.7 to 85.0 ps at SS, up to 2 ps beyond the base revision's 60 to 83 ps
   that the *Athabasca-HWS specification* gives as design values (section
   Timing budgets, SRAM); each revision is signed off with its leads as built.
-* The final revision's four-state reset check runs on the RTL as Yosys
-  elaborates it, because Icarus Verilog 13 cannot elaborate the lending RTL.
 * The kit's SRAM models are typical only, so every figure of a path through
   the SRAM macros at SS and FF is an estimate. The macros are the kit's
   abstract fakeram cells, and the GDS holds no layout for them.

@@ -378,8 +378,13 @@ SLOT[s] and SLOTB[s] read 0 for a slot that has held no queue since the core
 reset, and read 0 without error for s from `SLOTS` to 63.
 
 A write of any value to LEND[v] clears both counts. LEND_STATE and LEND_POOL
-read 0 while CONTROL bit 1 is 0. Their fields, the classes and the counting
-rules are given in the specification, section Share lending.
+read 0 while CONTROL bit 1 is 0. While it is 1 the block serves one VF per
+cycle in turn, so LEND_STATE[v] changes only after a turn of VF v and
+LEND_POOL only after a sweep of all sixteen turns. An allowance takes its new
+value in one write, with no steps in between. The fields, the classes and the
+counting rules are given in the *Athabasca-HWS specification*, section Share
+lending (final revision), and the cycle of each update and the bound within
+which every field settles in its sections Turns and sweeps and Settling.
 
 A scheduler tick is TICK + 1 cycles of `core_clk`, so the reset value gives
 one tick every 1024 cycles. The use of the time slice and budget is given in
@@ -526,8 +531,10 @@ Lend enable against decisions
    A decision in the cycle in which the core sees a write to CONTROL bit 1
    still uses the old setting. Clearing the bit leaves lent slots with their
    borrowers, and the decisions of the two cycles after the one in which
-   the core sees the write can still lend a slot each. Setting it lets the allowances rise over the following cycles,
-   as given in the specification, section Share lending.
+   the core sees the write can still lend a slot each. Setting it starts the
+   turns with VF 0 in the cycle in which the core sees the write, and the
+   allowances are set from the sweeps that follow, as given in the
+   *Athabasca-HWS specification*, section Changes and resets.
 
 Counter clear against a count
    A write to LEND[v] in the cycle in which one of its counters counts

@@ -378,12 +378,14 @@ Share lending (final revision)
 The final revision adds work-conserving share lending. A VF that has no queue
 waiting lends the part of its share that it does not use to the VFs that have
 work waiting, in proportion to their shares, and takes it back as soon as a
-queue of its own waits again. Lending is switched on by CONTROL bit 1 (LEND),
-which resets to 0. The final revision has the pins of the base revision and
-differs from it only in the rules of this section and in the registers
-LEND_STATE, LEND and LEND_POOL. From a core reset with LEND kept at 0 it
-behaves exactly as the base revision at every port, cycle for cycle, apart
-from accesses to those registers, which the base revision refuses.
+queue of its own waits again. Lending is switched on by CONTROL bit 1, called
+the lend enable here, which resets to 0. The name LEND[v] is kept for the
+counter register of Counters. The final revision has the pins of the base
+revision and differs from it only in the rules of this section and in the
+registers LEND_STATE[v], LEND[v] and LEND_POOL. From a core reset with the
+lend enable kept at 0 it behaves exactly as the base revision at every port,
+cycle for cycle, apart from accesses to those registers, which the base
+revision refuses.
 
 Classes, pool and weight
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,79 +398,206 @@ stops being stale when it stops being idle. A stale slot is lendable while
 its owner has no waiting queue. The slots in use of a VF are the slots it
 holds less its stale slots.
 
-A VF is quiet once a whole scheduler tick has passed with no queue of it
-waiting, and it stops being quiet in the cycle in which a queue of it waits.
-With LEND at 1, each VF v with share s, held count h and u slots in use is
-classed as follows.
+Each VF has a waiting flag and a quiet flag, registered in every cycle. The
+waiting flag is set in the cycle after one in which a queue of the VF waits.
+The quiet flag is set in the cycle after a scheduler tick when no queue of the
+VF has waited in any cycle after the previous tick, up to and including this
+one, and it is cleared in the cycle after one in which a queue of the VF
+waits. A queue that waits in the tick cycle itself keeps the VF from becoming
+quiet, because the clear wins over the set, and the two flags of a VF are
+never set together. Cycles in which the lend enable is 0 do not count, so the
+first interval after the enable is set can be shorter than a tick (section
+Changes and resets).
+
+With the lend enable at 1, each VF v with share s, held count h and u slots
+in use is classed as follows.
 
 =========  ===============================================  ====================
 Class      Condition                                        Contribution
 =========  ===============================================  ====================
-lender     quiet and u < s                                  s - u to the pool P
-wanting    s > 0, h >= s and a queue of v is waiting        s to the weight W
+lender     quiet flag set and u < s                         s - u to the pool P
+wanting    s > 0, h >= s and waiting flag set               s to the weight W
 =========  ===============================================  ====================
 
-The pool also holds the slots outside every share, `SLOTS` less the sum of
-the shares. A VF below its share with a queue waiting is not wanting. It
-takes its share first, by the rules of Taking back a share. A VF with a
-share of 0 is never a lender and never wanting.
+No VF is a lender and wanting at once, because its quiet and waiting flags
+are never set together. The pool also holds the slots outside every share,
+`SLOTS` less the sum of the shares. A VF below its share with a queue waiting
+is not wanting. It takes its share first, by the rules of Taking back a
+share. A VF with a share of 0 is never a lender and never wanting.
 
 Each VF has a lend allowance a, the number of slots above its share that it
-may hold. Its target is ceil(P x s / W) for a wanting VF and 0 for any other.
-The allowance moves one slot toward its target every second cycle. It rises
-when a x W < P x s and falls when a x W >= P x s + W, so exactly one value,
-the target, satisfies neither, and the allowance settles there without
-toggling. No divider is needed. The allowance stops at 0 and at `SLOTS` and
-never wraps. A share written between the two products of a step can ask for
-one step beyond the target, which the next steps undo. The sum of the
-allowances can exceed the pool by at most one slot for each wanting VF but
-one, through the rounding up.
+may hold. A wanting VF gets ceil(P x min(s, W) / W), and any other VF gets 0,
+as does every VF while W is 0. When the pool and weight come from the same
+shares and classes as s, min(s, W) is s and the allowance is ceil(P x s / W).
+The weight can lack the VF's own share, when the VF has become wanting or its
+share has been raised since the weight was summed, and the cut to W then
+keeps the allowance within the pool. When the pool, the weight, the shares
+and the classes all come from one sweep with no change of input, the sum of
+the allowances can exceed the pool by at most one slot for each wanting VF
+but one, through the rounding up. Otherwise only the bound of each allowance
+holds. An allowance is at most the pool that it was divided from, so n
+allowances above 0 sum to at most n times the larger of the two pools in use.
+For example, with a pool of 8 and VF 1 (share 2) wanting alone, a VF of
+share 16 that becomes wanting after its turn is cut to W = 2, and both get 8.
 
-The terms reach the decisions through registers in this order.
+Turns and sweeps
+~~~~~~~~~~~~~~~~
 
-=========  ==============================================================
-Cycle      Stage
-=========  ==============================================================
-n          waiting, quiet and lendable flags and slots in use, from the
-           ready and mapped bits, the candidate register, the stale flags
-           and the held counts of this cycle
-n + 1      pool, weight and wanting flags, from those and the shares and
-           held counts of this cycle
-n + 2 on   target and weight sample on even cycles, the direction of the
-           step on odd cycles, the step itself on the next even cycle
-=========  ==============================================================
+The lend table serves one VF per cycle. A turn counter steps from VF 0 to
+VF 15 and on to VF 0 again in every cycle while the lend enable is 1. It is 0
+while the enable is 0 and after a core reset, so the first cycle with the
+enable at 1, cycle e of Changes and resets, is the turn of VF 0. The sixteen
+turns from VF 0 to VF 15 make a sweep.
 
-When the pool, the weight and the wanting flags stop changing in cycle m, an
-allowance at distance d from its target reaches it by cycle m + 2d + 4. The
-standing of the next section uses it from the cycle after.
+In the turn of VF v the table forms its slots in use u, its lender flag and
+its wanting flag by the rules of Classes, pool and weight. The held count and
+the number of stale slots owned by v are taken in the cycle before the turn,
+and the share and the waiting and quiet flags in the turn itself. The three
+values are registered at the end of the turn, and the other VFs keep theirs,
+so the slots in use and the class flags in LEND_STATE[v] change only in the
+cycle after a turn of v.
+
+Each turn also adds two terms to the sums of the sweep. The claim is u for a
+lender and s for any other VF, and the weight term is s for a wanting VF and
+0 for any other. At the end of the turn of VF 15, the pool P (`SLOTS` less
+the sum of the claims) and the weight W (the sum of the weight terms) are
+registered, LEND_POOL shows them from the next cycle, and both sums start
+again from 0. The allowances of a sweep are therefore computed from the pool
+and weight of the sweep before it. Each addition stops at `SLOTS`, because a
+share written during a sweep can be counted at its old value for one VF and
+at its new value for another. A sum that would pass `SLOTS` in this way
+gives a pool of 0 or a weight of `SLOTS`, and the next sweep without a share
+write corrects it.
+
+Since no VF is a lender and wanting in one turn, the weight term of a turn is
+at most its claim. Both terms of a turn use the same share and both sums stop
+at `SLOTS`, so the weight sum never exceeds the claim sum, share writes
+included, and the pool and weight of a sweep add up to at most `SLOTS`.
+
+The allowance of v is computed in its turn from the pool and weight as
+registered in that cycle, the share of v and the wanting flag formed in the
+turn. A restoring division of P x min(s, W) + W - 1 by W gives the allowance
+in a pipeline of three stages, and the allowance takes the quotient at once,
+whatever it held before. The two stages after the turn carry a valid bit
+each, set when v was wanting in its turn and W was above 0, and a stage
+without its valid bit gives a quotient of 0. The valid bits are cleared by a
+core reset and in every cycle in which the lend enable is 0. The allowances
+are cleared in those cycles too, the clear winning over a write, and are
+written only while the enable is 1. No allowance is therefore written after
+a clear, and none is unknown after a core reset, although the dividend and
+divisor registers have no reset.
+
+=================  ==============================================================
+Cycle              Stage
+=================  ==============================================================
+every cycle        waiting, quiet and lendable flags, from the ready and mapped
+                   bits, the candidate register, the scheduler tick and the
+                   stale flags of this cycle
+t - 1              held count and number of stale slots of v, registered for
+                   its turn
+t (turn of v)      slots in use, lender and wanting flags of v, its claim and
+                   weight term added to the sums, P x min(s, W) + W - 1 and W
+                   registered for the division, with the valid bit
+t + 1              quotient bits 5 to 3
+t + 2              quotient bits 2 to 0, written to allowance[v], or 0 without
+                   a valid bit (a VF that is not wanting, a weight of 0)
+t + 3              new allowance in LEND_STATE[v], standing registered from it
+t + 4              decisions use the new allowance
+=================  ==============================================================
 
 The fields stay within their widths, because the share table keeps the sum of
-the shares within `SLOTS` (at most 48).
+the shares within `SLOTS` (at most 48), the sums of a sweep stop at `SLOTS`,
+and P + W is at most `SLOTS`.
 
-======================  ===============  =====  =========================================
-Quantity                Range            Bits   Reason
-======================  ===============  =====  =========================================
-slots in use            0 to `SLOTS`     6      stale slots of v are held by v
-pool, weight            0 to `SLOTS`     6      lenders and wanting VFs are apart
-allowance               0 to `SLOTS`     6      stops at both ends
-a x W, P x s            0 to 2,304       12     48 x 48
-P x s + W               0 to 2,352       13     compared at 13 bits
-share - held + a        -48 to 96        8      signed
-counts                  0 to 65,535      16     stop at their largest value
-======================  ===============  =====  =========================================
+======================  =================  =====  ================================================
+Quantity                Range              Bits   Reason
+======================  =================  =====  ================================================
+turn                    0 to 15            4      one VF per cycle
+slots in use            0 to `SLOTS`       6      stale slots of v are held by v
+claim and weight sums   0 to `SLOTS`       6      each addition is formed at 7 bits (at most 96)
+                                                  and stops at `SLOTS`
+pool, weight            0 to `SLOTS`       6      from the sums
+P x min(s, W) + W - 1   0 to 599, and      12     at most W x (P + 1) - 1 <= 24 x 25 - 1,
+                        4,095 for W = 0           because P + W <= 48. This is below 64 x W,
+                                                  so the quotient fits 6 bits. For W = 0 the
+                                                  term wraps from -1, and its quotient is not
+                                                  used. The register keeps the 12 bits of the
+                                                  product.
+divisor W               0 to `SLOTS`       6      the quotient is not used for W = 0
+allowance (quotient)    0 to `SLOTS` - 1   6      at most P, because s is cut to W, and P is
+                                                  at most `SLOTS` - 1 while W is above 0
+share - held + a        -48 to 95          8      signed
+counts                  0 to 65,535        16     stop at their largest value
+======================  =================  =====  ================================================
+
+Settling
+~~~~~~~~
+
+The inputs of the lend table are the held counts, the stale flags, the shares
+and the waiting and quiet flags. Let m be the first cycle from which all of
+them keep their values. The held counts change in the cycle after a
+decision, the waiting flags one cycle after the ready and mapped bits and the
+candidate register, and a quiet flag is set only in the cycle after a
+scheduler tick. Every turn from cycle m + 1 on reads final inputs only,
+because it takes the held count and stale slots in the cycle before. Let k
+(0 to 15) be the number of cycles from m + 1 to the next turn of VF 0.
+
+===================================  ===========================  ==========
+Register                             Final from cycle             At most
+===================================  ===========================  ==========
+slots in use, lender and wanting     the first turn of v from     m + 17
+flags of v                           m + 1 on, plus 1
+pool, weight                         m + k + 17                   m + 32
+allowance of v                       m + k + 20 + v               m + 50
+standing of v                        m + k + 21 + v               m + 51
+===================================  ===========================  ==========
+
+The first sweep whose turns all read final inputs starts with the turn of
+VF 0 in cycle m + 1 + k and ends in cycle m + k + 16, so its pool and weight
+are read from cycle m + k + 17. The turn of v in the following sweep, in
+cycle m + k + 17 + v, is the first to divide with them, and its quotient is
+written at the end of cycle m + k + 19 + v. The largest case is k = 15 and
+v = 15, which arises when the inputs become final in the turn of VF 0. Every
+LEND_STATE and LEND_POOL field and every allowance therefore holds its final
+value from cycle m + 50 at the latest, and the standing of Borrowing uses the
+final allowances from cycle m + 51. When only the shares, the waiting flags or
+the quiet flags change, the turn in cycle m already reads them, and each bound
+in the last column is one cycle less (m + 49 for every field).
+
+Before that cycle a field can still show a value formed from earlier inputs.
+A sweep that spans cycle m can also take some terms from before the change
+and some from after it, and give a pool and weight, and from them
+allowances, that neither the earlier nor the final inputs give. Such an
+allowance can be above both targets.
+
+Every later change of an input moves m on, so m bounds the register fields
+only. The decisions follow a change after a fixed delay. A decision in cycle
+d uses the standing registered from the allowance of cycle d - 1, which the
+last turn of its VF formed between cycles d - 19 and d - 4, from a pool and
+weight whose sweep took its held counts and stale slots from cycle d - 51 on
+and its shares and flags from cycle d - 50 on. Every decision from cycle
+x + 51 on therefore uses held counts and stale flags of cycle x or later only,
+and every decision from cycle x + 50 on uses shares and waiting and quiet
+flags of cycle x or later only, whatever changes in between.
 
 Borrowing
 ~~~~~~~~~
 
-With LEND at 1, a VF may borrow when its share is not 0, it holds its share
-or more, and it holds fewer than s + a slots. The standing is registered with
-the below-share standing of the map engine, from the same held counts, so a
-map to the VF in one cycle is counted by the decision in the next. The
-allowance that it uses is one cycle old. A VF whose allowance has just fallen
-can therefore borrow once more in that cycle and hold s + a + 1 slots until
-one of them goes idle or over budget or is taken back.
+With the lend enable at 1, a VF may borrow when its share is not 0, it holds
+its share or more, and it holds fewer than s + a slots. The standing is
+registered with the below-share standing of the map engine, from the same
+held counts, so a map to the VF in one cycle is counted by the decision in
+the next. The allowance that it uses is one cycle old, and an allowance
+stands until the next turn of its VF replaces it. After a change in cycle x
+that lowers the target of a borrower, the borrower can therefore go on
+borrowing up to s + a with an earlier allowance a, or with one from a sweep
+that spans the change, in the decisions up to cycle x + 50 (x + 49 when a
+share or flag changed), whatever else changes meanwhile, its own borrows
+included. It can borrow more than once in that time, and it keeps the slots
+taken until they go idle or over budget or are taken back.
 
-The victim groups of the final revision, with LEND at 1, are these.
+The victim groups of the final revision, with the lend enable at 1, are
+these.
 
 ==============================  ===============================================
 Candidate's VF                  Victim, in order of preference
@@ -496,21 +625,24 @@ rotates its own slots as at its share. The VF choice takes the largest
 deficit first, so a VF below its share goes ahead of every borrower.
 
 The VF choice reads the open classes of victim from registers, one cycle late
-as in the base revision. With LEND at 1 a VF below its share is eligible when
-the below class, which now also holds running slots of owners above their
-share, is open. A VF that may borrow is eligible when its own class or the
-borrow class is open. The borrow class holds the free slots, the idle slots
-that are lendable and the over-budget slots of owners above their share. Any
-other VF is eligible when its own class is open. A VF is therefore not chosen
-while no group of its standing holds a slot, and refused candidates do not
-return.
+as in the base revision. With the lend enable at 1 a VF below its share is
+eligible when the below class, which now also holds running slots of owners
+above their share, is open. A VF that may borrow is eligible when its own
+class or the borrow class is open. The borrow class holds the free slots, the
+idle slots that are lendable and the over-budget slots of owners above their
+share. Any other VF is eligible when its own class is open. While only one
+job entry is free, over-budget slots leave the groups and the own and borrow
+classes of every VF at or above its share (section Taking back a share). A
+VF is therefore chosen only when a group of its standing holds a slot that it
+may take, and a refused candidate does not return, apart from the single
+refusal that a class seen one cycle late can cost (section Queue pick).
 
 Taking back a share
 ~~~~~~~~~~~~~~~~~~~
 
-A lender that gets a doorbell has a waiting queue and is below its share, so
-it is eligible at once, whatever the allowances. Its candidate takes a free or
-idle slot if there is one, and otherwise a slot of an owner above its share,
+A lender below its share that gets a doorbell has a waiting queue, so it is
+eligible at once, whatever the allowances. Its candidate takes a free or idle
+slot if there is one, and otherwise a slot of an owner above its share,
 running or over budget, with a save. This is the take-back. It does not wait
 for a budget to run out. The map leaves within the 9 cycles of
 Doorbell-to-dispatch latency under the conditions given there, with "a slot
@@ -520,23 +652,34 @@ job queue has a free entry". Otherwise it leaves once such a slot and a job
 entry are there. The VF takes back one slot per decision until it holds its
 share or has no waiting queue.
 
-With LEND at 1 the last free entry of the job queue is kept for VFs below
-their share. A map that needs a save or restore is refused for a VF at or
-above its share while only one entry is free, and such a VF with a context-
-saved pick is not eligible then. A take-back therefore finds an entry even
-while borrowers rotate their queues on short time slices.
+A lender can also hold its share or more, because its slots in use leave out
+its stale slots. After a doorbell such a VF is not below its share, and it
+can map without a save into one of its own idle slots. When its pick is
+context-saved, the map needs a restore, and while only one job entry is free
+the VF is not eligible (next paragraph). It is eligible again once the
+sequencer has retired a job and two entries are free, and its map then leaves
+as that of a VF at its share, after any VF below its share. The 9-cycle bound
+does not apply to it. A lender whose stale slots have already been lent is
+below its share and does not wait in this way.
+
+With the lend enable at 1 the last free entry of the job queue is kept for
+VFs below their share. While only one entry is free, a VF at or above its
+share is given no victim that needs a save, because over-budget slots leave
+its groups, a candidate of such a VF that needs a restore is refused, and
+such a VF with a context-saved pick is not eligible. A take-back therefore
+finds an entry even while borrowers rotate their queues on short time slices.
 
 The held count of a victim's previous owner falls one cycle after the
-decision. With LEND at 1, the next decision leaves that owner's slots alone
-only when the loss has brought it down to its share, so two take-backs from
-one owner in consecutive cycles are not refused while the owner stays above
-its share.
+decision. With the lend enable at 1, the next decision leaves that owner's
+slots alone only when the loss has brought it down to its share, so two
+take-backs from one owner in consecutive cycles are not refused while the
+owner stays above its share.
 
-A take-back lowers the pool, so the borrowers' allowances fall. A borrower
-that then holds more than s + a keeps its slots until they go idle or over
-budget or are taken back. A slot is lent only after a whole tick of
-idleness, so a slot moves from a lender to a borrower and back at most once
-per scheduler tick.
+A take-back lowers the pool, so the borrowers' allowances fall, within the
+delay of Settling. A borrower that then holds more than s + a keeps its slots
+until they go idle or over budget or are taken back. A slot is lent only
+after a whole tick of idleness, so a slot moves from a lender to a borrower
+and back at most once per scheduler tick.
 
 Victim loop
 ~~~~~~~~~~~
@@ -560,7 +703,8 @@ that of an over-budget slot, which the model covers.
 Counters
 ~~~~~~~~
 
-Each VF has two event counters in LEND, both counting only while LEND is 1.
+Each VF has two event counters in its counter register LEND[v]. A map is
+counted when its decision is made in a cycle in which the lend enable is 1.
 
 ===============  ====  ========================================================
 Counter          Bits  Counts one for each map
@@ -571,43 +715,101 @@ take-back count  16    to VF v decided while v held less than its share, that
                        unmaps another VF's queue with a save
 ===============  ====  ========================================================
 
-A counter counts one cycle after the decision. It stops at 65,535 and is
-cleared by a write of any value to LEND[v] and by a core reset. A clearing
-write in the cycle in which a counter counts wins, and that count is lost.
-LEND_STATE shows the allowance, the lender and wanting flags and the slots in
-use, and LEND_POOL the pool and weight, as registered in the stages above.
+A counter counts one cycle after the decision, whatever the lend enable is
+then. It stops at 65,535 and is cleared by a write of any value to LEND[v]
+and by a core reset. A clearing write in the cycle in which a counter counts
+wins, and that count is lost. Only the VF of the decision counts in a cycle,
+so one incrementer serves the borrow counts of all VFs and one the take-back
+counts. Each reads the count of that VF and writes it back one higher.
+
+LEND_STATE[v] shows the allowance, the lender and wanting flags and the slots
+in use, and LEND_POOL the pool and weight, as registered in Turns and sweeps.
 The fields are given in *Ports and registers of athabasca*.
 
 Changes and resets
 ~~~~~~~~~~~~~~~~~~
 
-A write that sets LEND reaches the core like CONTROL bit 0. The waiting flags,
-pool and weight follow in the next two cycles, and VFs become quiet from the
-first scheduler tick after the write. The allowances then rise from 0 by the
-rule above, and take-backs of running slots are possible from the first
-decision after the core sees the write.
+The lend enable reaches the core like CONTROL bit 0, and the core's copy
+changes at the end of the cycle in which the core sees the write, so the
+decision of that cycle still uses the old setting. Let e be the first cycle
+in which the core's enable is 1 after a set, and f the first in which it is
+0 after a clear. The rules below are given by the cycle of the decision.
 
-A write that clears LEND stops lending from the cycle after the core sees it.
-The flags, pool, weight and allowances are cleared at once, and running slots
-are no longer taken back. The standing follows the cleared allowances two
-cycles later, so the decisions of those two cycles can still lend a slot
-each. Slots already lent stay with their borrowers until they go idle or over
-budget, and are then taken by VFs below their share, as after a lowered
-share. The counters keep their values. The stale flags are kept by the slot
-table whatever LEND is.
+A set starts the turns with VF 0 in cycle e. The waiting flags are registered
+from that cycle on, so VF 0 is never wanting in the first sweep. The first
+quiet interval of every VF starts in cycle e, so the first scheduler tick in
+cycle e or later makes quiet every VF that had no queue waiting from cycle e
+to that tick, even when that is less than a whole tick. The intervals after
+it are whole ticks. The pool and weight of the first sweep are read from
+cycle e + 16, and the allowances of the second sweep are the first that can
+be above 0, from cycle e + 19 + v for VF v, used by the decisions from cycle
+e + 20 + v. From there they follow by the rules of Settling. The decision in
+cycle e is the first to take back running slots, to keep the last job entry
+for VFs below their share, to leave an owner's slots open after a loss that
+keeps it above its share, and to be counted.
 
-A share write changes the pool and the weight from the cycle after it, and
-the allowances follow by the rule above. A lowered share of a borrower makes
-more of its slots lent, and a raised share of a lender lets it take more
-back. With LEND at 1, a VF below its share takes running slots of a VF above
+After a clear, the decisions up to cycle f - 1 follow every rule of this
+section and are counted. The flags, slots in use, pool, weight, sums,
+allowances and valid bits are cleared at the end of cycle f, so every
+LEND_STATE[v] and LEND_POOL field reads 0 from cycle f + 1, and the turn
+returns to VF 0. The standing is registered from the allowances one cycle
+later, so the decisions in cycles f and f + 1 can still lend a slot each, by
+the groups of Borrowing on the allowances of cycles f - 1 and f. These two
+decisions take back no running slot, keep no job entry, leave an owner's
+slots alone after a loss as in the base revision, and are not counted. From
+cycle f + 2 the may-borrow standing of every VF is 0, and every decision
+follows the rules of the base revision. Slots already lent stay with their
+borrowers until they go idle or over budget, and are then taken by VFs below
+their share, as after a lowered share. The counters keep their values. The
+stale flags are kept by the slot table whatever the lend enable is.
+
+A written share is read from the next turn of its VF on, and every field
+settles within the bound of Settling, with m the first cycle in which the
+share table holds the new share. A lowered share of a borrower makes more of
+its slots lent, and a raised share of a lender lets it take more back. With
+the lend enable at 1, a VF below its share takes running slots of a VF above
 its share, so a lowered share takes slots away within a few decisions
 instead of as they go over budget. Time slices do not enter the lending
 rule. They only set how often lent slots go over budget and rotate.
 
-A core reset clears LEND, the flags, pool, weight, allowances and counters
-with the rest of the core. After the reset the block schedules as the base
-revision until LEND is set again. An APB reset alone changes none of them,
-and lending goes on with the current tables.
+A core reset clears the lend enable, the flags, pool, weight, allowances,
+valid bits and counters with the rest of the core. After the reset the block
+schedules as the base revision until the enable is set again. An APB reset
+alone changes none of them, and lending goes on with the current tables.
+
+Differences from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 formed the classes, pool and weight of every VF in every cycle
+and stepped the allowances. The rules of the classes, the pool and the
+weight, the victim groups, the counters, the registers and their fields, and
+the behaviour with the lend enable at 0 and after a reset are unchanged.
+These differences are seen at the registers and ports.
+
+=========================  ==================================  ==================================
+Item                       Release 1.0                         This revision
+=========================  ==================================  ==================================
+slots in use, lender and   registered in every cycle, the      registered in the turn of the VF,
+wanting flags in           lender flag formed from the share   once per sweep
+LEND_STATE                 of the current cycle
+pool and weight in         registered in every cycle           registered once per sweep, at
+LEND_POOL                                                      the end of the turn of VF 15
+allowance                  one slot toward its target every    set to its target in one write,
+                           second cycle                        two cycles after the turn of
+                                                               the VF
+settling                   m + 2d + 4 for an allowance at      m + 50 for every field, from the
+                           distance d, from the cycle in       cycle in which the inputs of the
+                           which the pool, weight and          lend table stop changing
+                           wanting flags stop changing
+share written between the  could ask for one step beyond the   does not arise, because the
+two products of a step     target                              allowance takes no steps
+weight without the VF's    stepped toward ceil(P x s / W),     at most P, because s is cut
+own share                  stopping at `SLOTS`                 to W
+borrowing on a fallen      once more, in the cycle of the      up to s + a of an earlier
+allowance                  fall, to s + a + 1 slots            allowance, in the decisions up
+                                                               to x + 50 after a change in
+                                                               cycle x
+=========================  ==================================  ==================================
 
 .. include:: model_checking.rst
 

@@ -88,7 +88,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
 diff -ruN a/rtl/lend_table.sv b/rtl/lend_table.sv
 --- /dev/null
 +++ b/rtl/lend_table.sv
-@@ -0,0 +1,247 @@
+@@ -0,0 +1,326 @@
 +module lend_table
 +  import athabasca_pkg::*;
 +  import scheduler_pkg::*;
@@ -114,7 +114,6 @@ diff -ruN a/rtl/lend_table.sv b/rtl/lend_table.sv
 +  input  logic [SLOTS-1:0][QUEUE_BITS-1:0] slot_queue,
 +  input  logic [VFS-1:0][SHARE_BITS-1:0]  share,
 +  input  logic [VFS-1:0][SHARE_BITS-1:0]  held,
-+  input  logic [SHARE_BITS-1:0]           share_sum,
 +  output logic [VFS-1:0][SHARE_BITS-1:0]  allowance,
 +  output logic [SLOTS-1:0]                slot_lendable,
 +  input  logic                            access_valid,
@@ -127,40 +126,67 @@ diff -ruN a/rtl/lend_table.sv b/rtl/lend_table.sv
 +);
 +
 +  localparam int PRODUCT_BITS = 2 * SHARE_BITS;
-+  localparam int BORROW_COUNT_BITS = 16;
-+  localparam int TAKE_COUNT_BITS = 16;
-+  localparam logic [SHARE_BITS-1:0] ALLOWANCE_LIMIT = SHARE_BITS'(SLOTS);
++  localparam int SPLIT = SHARE_BITS / 2;
++  localparam int COUNT_BITS = 16;
++  localparam logic [SHARE_BITS:0] SUM_LIMIT = (SHARE_BITS + 1)'(SLOTS);
 +
-+  logic [VFS-1:0]                             waiting_now;
-+  logic [VFS-1:0]                             waiting;
-+  logic [VFS-1:0]                             heard;
-+  logic [VFS-1:0]                             quiet;
-+  logic [VFS-1:0][SHARE_BITS-1:0]             stale_now;
-+  logic [VFS-1:0][SHARE_BITS-1:0]             used;
-+  logic [VFS-1:0]                             lender;
-+  logic [VFS-1:0]                             wanting_now;
-+  logic [VFS-1:0]                             wanting;
-+  logic [VFS-1:0][SHARE_BITS-1:0]             remainder;
-+  logic [VFS-1:0][SHARE_BITS-1:0]             weight_term;
-+  logic [SHARE_BITS-1:0]                      pool_sum;
-+  logic [SHARE_BITS-1:0]                      weight_sum;
-+  logic [SHARE_BITS-1:0]                      pool;
-+  logic [SHARE_BITS-1:0]                      weight;
-+  logic [SHARE_BITS-1:0]                      weight_sample;
-+  logic                                       step_phase;
-+  logic [VFS-1:0][PRODUCT_BITS-1:0]           product;
-+  logic [VFS-1:0][PRODUCT_BITS-1:0]           target;
-+  logic [VFS-1:0]                             raise;
-+  logic [VFS-1:0]                             lower;
-+  logic                                       borrow_event;
-+  logic                                       take_event;
-+  logic [VFS-1:0]                             count_clear;
-+  logic [VFS-1:0][BORROW_COUNT_BITS-1:0]      borrow_count;
-+  logic [VFS-1:0][TAKE_COUNT_BITS-1:0]        take_count;
++  logic [VFS-1:0]                  waiting_now;
++  logic [VFS-1:0]                  waiting;
++  logic [VFS-1:0]                  heard;
++  logic [VFS-1:0]                  quiet;
++  logic [VF_BITS-1:0]              turn;
++  logic [VF_BITS-1:0]              next_turn;
++  logic [VF_BITS-1:0]              write_turn;
++  logic [SLOTS-1:0]                next_stale;
++  logic [SHARE_BITS-1:0]           next_stale_count;
++  logic [SHARE_BITS-1:0]           stale_count;
++  logic [SHARE_BITS-1:0]           turn_share;
++  logic [SHARE_BITS-1:0]           turn_held;
++  logic [SHARE_BITS-1:0]           turn_used;
++  logic                            turn_lender;
++  logic                            turn_wanting;
++  logic [VFS-1:0][SHARE_BITS-1:0]  used;
++  logic [VFS-1:0]                  lender;
++  logic [VFS-1:0]                  wanting;
++  logic [SHARE_BITS-1:0]           claim_term;
++  logic [SHARE_BITS-1:0]           weight_term;
++  logic [SHARE_BITS:0]             claim_total;
++  logic [SHARE_BITS:0]             weight_total;
++  logic [SHARE_BITS-1:0]           claim_next;
++  logic [SHARE_BITS-1:0]           weight_next;
++  logic [SHARE_BITS-1:0]           claim_sum;
++  logic [SHARE_BITS-1:0]           weight_sum;
++  logic [SHARE_BITS-1:0]           pool;
++  logic [SHARE_BITS-1:0]           weight;
++  logic [SHARE_BITS-1:0]           factor;
++  logic [PRODUCT_BITS-1:0]         dividend_next;
++  logic [PRODUCT_BITS-1:0]         dividend;
++  logic [SHARE_BITS-1:0]           divisor;
++  logic                            grant;
++  logic [SHARE_BITS-1:0]           upper_remainder;
++  logic [SHARE_BITS-SPLIT-1:0]     upper_quotient;
++  logic [SHARE_BITS-1:0]           partial_remainder;
++  logic [SHARE_BITS-SPLIT-1:0]     partial_quotient;
++  logic [SPLIT-1:0]                partial_dividend;
++  logic [SHARE_BITS-1:0]           partial_divisor;
++  logic                            partial_grant;
++  logic [SHARE_BITS-1:0]           lower_remainder;
++  logic [SPLIT-1:0]                lower_quotient;
++  logic [SHARE_BITS:0]             upper_trial;
++  logic [SHARE_BITS:0]             lower_trial;
++  logic [SHARE_BITS-1:0]           quotient;
++  logic                            borrow_event;
++  logic                            take_event;
++  logic [COUNT_BITS-1:0]           borrow_now;
++  logic [COUNT_BITS-1:0]           take_now;
++  logic [COUNT_BITS-1:0]           borrow_next;
++  logic [COUNT_BITS-1:0]           take_next;
++  logic [VFS-1:0][COUNT_BITS-1:0]  borrow_count;
++  logic [VFS-1:0][COUNT_BITS-1:0]  take_count;
 +
 +  // waiting queues
-+  // The candidate and a just refused candidate are marked mapped in the
-+  // ready map without holding a slot, so they are added back here.
++  // the candidate and a just refused candidate are marked mapped in the ready
++  // map without holding a slot, so they are added back here
 +  always_comb begin
 +    for (int vf = 0; vf < VFS; vf++) begin
 +      waiting_now[vf] = (|(ready[vf * QUEUES_PER_VF +: QUEUES_PER_VF] & ~busy[vf * QUEUES_PER_VF +: QUEUES_PER_VF]))
@@ -169,38 +195,31 @@ diff -ruN a/rtl/lend_table.sv b/rtl/lend_table.sv
 +    end
 +  end
 +
-+  // slots in use
-+  // Stale idle slots are lent like slots never taken. The held counts and the
-+  // slot flags are from the same cycle, so no count goes below 0.
-+  always_comb begin
-+    for (int vf = 0; vf < VFS; vf++) begin
-+      stale_now[vf] = '0;
-+      for (int slot = 0; slot < SLOTS; slot++) begin
-+        stale_now[vf] = stale_now[vf] + SHARE_BITS'(slot_stale[slot] & (slot_queue[slot][QUEUE_BITS-1:INDEX_BITS] == VF_BITS'(vf)));
-+      end
-+    end
-+  end
++  // slot owners
++  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
++    logic [VF_BITS-1:0] owner;
 +
-+  // An idle slot of a VF with a waiting queue stays with that VF.
-+  always_ff @(posedge clk) begin
-+    for (int slot = 0; slot < SLOTS; slot++) begin
++    assign owner = slot_queue[slot][QUEUE_BITS-1:INDEX_BITS];
++    assign next_stale[slot] = slot_stale[slot] & (owner == next_turn);
++
++    // an idle slot of a VF with a waiting queue stays with that VF
++    always_ff @(posedge clk) begin
 +      if (logic_reset) begin
 +        slot_lendable[slot] <= 1'b0;
 +      end else begin
-+        slot_lendable[slot] <= slot_stale[slot] & ~waiting_now[slot_queue[slot][QUEUE_BITS-1:INDEX_BITS]];
++        slot_lendable[slot] <= slot_stale[slot] & ~waiting_now[owner];
 +      end
 +    end
 +  end
 +
-+  // A VF lends only after a whole scheduler tick without a waiting queue, so
++  // a VF lends only after a whole scheduler tick without a waiting queue, so
 +  // a VF whose queues are rung again and again does not lend and take back
-+  // on every doorbell.
++  // on every doorbell
 +  always_ff @(posedge clk) begin
 +    if (logic_reset || !lend_enable) begin
 +      waiting <= '0;
 +      heard <= '0;
 +      quiet <= '0;
-+      used <= '0;
 +    end else begin
 +      waiting <= waiting_now;
 +      if (scheduler_tick) begin
@@ -210,113 +229,173 @@ diff -ruN a/rtl/lend_table.sv b/rtl/lend_table.sv
 +        heard <= heard | waiting_now;
 +        quiet <= quiet & ~waiting_now;
 +      end
-+      for (int vf = 0; vf < VFS; vf++) begin
-+        used[vf] <= held[vf] - stale_now[vf];
++    end
++  end
++
++  // turn
++  // the stale count, the held count and the share are taken one cycle ahead
++  // for the VF that comes next, which keeps the popcount and the selects out
++  // of the sums and the product
++  assign next_turn = lend_enable ? turn + 1'b1 : '0;
++
++  always_ff @(posedge clk) begin
++    if (logic_reset) begin
++      turn <= '0;
++    end else begin
++      turn <= next_turn;
++    end
++  end
++
++  always_comb begin
++    next_stale_count = '0;
++    for (int slot = 0; slot < SLOTS; slot++) begin
++      next_stale_count = next_stale_count + SHARE_BITS'(next_stale[slot]);
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    stale_count <= next_stale_count;
++    turn_held <= held[next_turn];
++    turn_share <= share[next_turn];
++  end
++
++  // classes of the VF in turn
++  // the held count and the stale flags are from the same cycle, so the slots
++  // in use never go below 0
++  assign turn_used = turn_held - stale_count;
++  assign turn_lender = quiet[turn] & (turn_used < turn_share);
++  assign turn_wanting = waiting[turn] & (turn_share != '0) & (turn_held >= turn_share);
++
++  for (genvar vf = 0; vf < VFS; vf++) begin : g_class
++    always_ff @(posedge clk) begin
++      if (logic_reset || !lend_enable) begin
++        used[vf] <= '0;
++        lender[vf] <= 1'b0;
++        wanting[vf] <= 1'b0;
++      end else if (turn == VF_BITS'(vf)) begin
++        used[vf] <= turn_used;
++        lender[vf] <= turn_lender;
++        wanting[vf] <= turn_wanting;
 +      end
 +    end
 +  end
 +
-+  // pool and weight
-+  // The pool starts with the slots outside every share. Lenders add at most
-+  // their shares, so the pool stays within SLOTS, and so does the weight.
-+  always_comb begin
-+    pool_sum = SHARE_BITS'(SLOTS) - share_sum;
-+    weight_sum = '0;
-+    for (int vf = 0; vf < VFS; vf++) begin
-+      lender[vf] = quiet[vf] & (used[vf] < share[vf]);
-+      wanting_now[vf] = waiting[vf] & (share[vf] != '0) & (held[vf] >= share[vf]);
-+      remainder[vf] = lender[vf] ? share[vf] - used[vf] : '0;
-+      weight_term[vf] = wanting_now[vf] ? share[vf] : '0;
-+      pool_sum = pool_sum + remainder[vf];
-+      weight_sum = weight_sum + weight_term[vf];
-+    end
-+  end
++  // pool and weight over a sweep
++  // shares can be written during a sweep, so both sums stop at SLOTS
++  assign claim_term = turn_lender ? turn_used : turn_share;
++  assign weight_term = turn_wanting ? turn_share : '0;
++  assign claim_total = {1'b0, claim_sum} + {1'b0, claim_term};
++  assign weight_total = {1'b0, weight_sum} + {1'b0, weight_term};
++  assign claim_next = (claim_total > SUM_LIMIT) ? SHARE_BITS'(SLOTS) : claim_total[SHARE_BITS-1:0];
++  assign weight_next = (weight_total > SUM_LIMIT) ? SHARE_BITS'(SLOTS) : weight_total[SHARE_BITS-1:0];
 +
 +  always_ff @(posedge clk) begin
 +    if (logic_reset || !lend_enable) begin
++      claim_sum <= '0;
++      weight_sum <= '0;
 +      pool <= '0;
 +      weight <= '0;
-+      wanting <= '0;
++    end else if (&turn) begin
++      claim_sum <= '0;
++      weight_sum <= '0;
++      pool <= SHARE_BITS'(SLOTS) - claim_next;
++      weight <= weight_next;
 +    end else begin
-+      pool <= pool_sum;
-+      weight <= weight_sum;
-+      wanting <= wanting_now;
++      claim_sum <= claim_next;
++      weight_sum <= weight_next;
 +    end
 +  end
 +
-+  // allowance steps
-+  // One multiplier per VF serves both products. On even cycles it forms
-+  // pool x share as the target, on odd cycles allowance x weight for the
-+  // comparison, and the step follows on the next even cycle. The counter
-+  // stops at 0 and at SLOTS, because a share written between the two
-+  // products can ask for one step beyond the pool.
++  // allowance, ceil(pool x share / weight)
++  // the share is cut to the weight, which keeps the quotient within the pool
++  assign factor = (turn_share > weight) ? weight : turn_share;
++  assign dividend_next = pool * factor + PRODUCT_BITS'(weight) - 1'b1;
++
 +  always_ff @(posedge clk) begin
 +    if (logic_reset || !lend_enable) begin
-+      step_phase <= 1'b0;
++      grant <= 1'b0;
++      partial_grant <= 1'b0;
 +    end else begin
-+      step_phase <= ~step_phase;
++      grant <= turn_wanting & (weight != '0);
++      partial_grant <= grant;
 +    end
 +  end
 +
++  always_ff @(posedge clk) begin
++    dividend <= dividend_next;
++    divisor <= weight;
++  end
++
++  // restoring division, three quotient bits per stage
++  // the quotient is below 64, so the upper half of the dividend is already
++  // below the divisor
++  always_comb begin
++    upper_remainder = dividend[PRODUCT_BITS-1:SHARE_BITS];
++    for (int position = SHARE_BITS - 1; position >= SPLIT; position--) begin
++      upper_trial = {upper_remainder, dividend[position]};
++      upper_quotient[position - SPLIT] = upper_trial >= {1'b0, divisor};
++      upper_remainder = upper_quotient[position - SPLIT] ? SHARE_BITS'(upper_trial - {1'b0, divisor}) : SHARE_BITS'(upper_trial);
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    partial_remainder <= upper_remainder;
++    partial_quotient <= upper_quotient;
++    partial_dividend <= dividend[SPLIT-1:0];
++    partial_divisor <= divisor;
++  end
++
++  always_comb begin
++    lower_remainder = partial_remainder;
++    for (int position = SPLIT - 1; position >= 0; position--) begin
++      lower_trial = {lower_remainder, partial_dividend[position]};
++      lower_quotient[position] = lower_trial >= {1'b0, partial_divisor};
++      lower_remainder = lower_quotient[position] ? SHARE_BITS'(lower_trial - {1'b0, partial_divisor}) : SHARE_BITS'(lower_trial);
++    end
++  end
++
++  // the last stage writes the VF two turns back
++  assign quotient = partial_grant ? {partial_quotient, lower_quotient} : '0;
++  assign write_turn = turn - VF_BITS'(2);
++
 +  for (genvar vf = 0; vf < VFS; vf++) begin : g_allowance
-+    logic [SHARE_BITS-1:0] factor_left;
-+    logic [SHARE_BITS-1:0] factor_right;
-+
-+    assign factor_left = step_phase ? allowance[vf] : pool;
-+    assign factor_right = step_phase ? weight_sample : share[vf];
-+    assign product[vf] = factor_left * factor_right;
-+
 +    always_ff @(posedge clk) begin
 +      if (logic_reset || !lend_enable) begin
 +        allowance[vf] <= '0;
-+        target[vf] <= '0;
-+        raise[vf] <= 1'b0;
-+        lower[vf] <= 1'b0;
-+      end else if (!step_phase) begin
-+        target[vf] <= wanting[vf] ? product[vf] : '0;
-+        if (raise[vf]) begin
-+          allowance[vf] <= allowance[vf] + 1'b1;
-+        end else if (lower[vf]) begin
-+          allowance[vf] <= allowance[vf] - 1'b1;
-+        end
-+      end else begin
-+        raise[vf] <= (product[vf] < target[vf]) & (allowance[vf] < ALLOWANCE_LIMIT);
-+        lower[vf] <= (allowance[vf] != '0) & ({1'b0, product[vf]} >= {1'b0, target[vf]} + (PRODUCT_BITS + 1)'(weight_sample));
++      end else if (write_turn == VF_BITS'(vf)) begin
++        allowance[vf] <= quotient;
 +      end
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (logic_reset || !lend_enable) begin
-+      weight_sample <= '0;
-+    end else if (!step_phase) begin
-+      weight_sample <= weight;
 +    end
 +  end
 +
 +  // counters
-+  // The previous owner of a victim is known one cycle after the decision, so
-+  // both counts are made then. A map into a slot of its own VF is no loan.
++  // the previous owner of a victim is known one cycle after the decision, so
++  // both counts are made then, and a map into a slot of its own VF is no loan
 +  assign borrow_event = decided_fire & decided_lend & ~(displaced_valid & (release_vf == decided_vf));
 +  assign take_event = decided_fire & decided_take;
++  assign borrow_now = borrow_count[decided_vf];
++  assign take_now = take_count[decided_vf];
++  // a count at its largest value stays there
++  assign borrow_next = (borrow_now + 1'b1) | {COUNT_BITS{&borrow_now}};
++  assign take_next = (take_now + 1'b1) | {COUNT_BITS{&take_now}};
 +
-+  always_comb begin
-+    for (int vf = 0; vf < VFS; vf++) begin
-+      count_clear[vf] = access_valid & access_write & ~access_pool & ~access_state & (access_vf == VF_BITS'(vf));
-+    end
-+  end
++  for (genvar vf = 0; vf < VFS; vf++) begin : g_count
++    logic count_clear;
++    logic count_vf;
 +
-+  always_ff @(posedge clk) begin
-+    for (int vf = 0; vf < VFS; vf++) begin
-+      if (logic_reset || count_clear[vf]) begin
++    assign count_clear = access_valid & access_write & ~access_pool & ~access_state & (access_vf == VF_BITS'(vf));
++    assign count_vf = decided_vf == VF_BITS'(vf);
++
++    always_ff @(posedge clk) begin
++      if (logic_reset || count_clear) begin
 +        borrow_count[vf] <= '0;
 +        take_count[vf] <= '0;
-+      end else if (decided_vf == VF_BITS'(vf)) begin
-+        if (borrow_event && !(&borrow_count[vf])) begin
-+          borrow_count[vf] <= borrow_count[vf] + 1'b1;
++      end else if (count_vf) begin
++        if (borrow_event) begin
++          borrow_count[vf] <= borrow_next;
 +        end
-+        if (take_event && !(&take_count[vf])) begin
-+          take_count[vf] <= take_count[vf] + 1'b1;
++        if (take_event) begin
++          take_count[vf] <= take_next;
 +        end
 +      end
 +    end
@@ -764,7 +843,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
      .slot_queue         (slot_queue),
      .old_save_index     (old_save_index),
      .read_slot          (tbl_addr[7:2]),
-@@ -302,6 +344,38 @@
+@@ -302,6 +344,37 @@
      .slotb_word         (slotb_word)
    );
  
@@ -788,7 +867,6 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
 +    .slot_queue      (slot_queue),
 +    .share           (vf_share),
 +    .held            (vf_held),
-+    .share_sum       (share_sum),
 +    .allowance       (allowance),
 +    .slot_lendable   (slot_lendable),
 +    .access_valid    (access & target_lend),
@@ -803,7 +881,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
    descriptor_table u_descriptor_table (
      .clk          (clk),
      .map_read     (lookup),
-@@ -390,11 +464,14 @@
+@@ -390,11 +463,14 @@
    assign target_wptr = tbl_addr[15:12] == 4'h2;
    assign target_share = tbl_addr[15:7] == 9'h060;
    assign target_slot = (tbl_addr[15:8] == 8'h31) | (tbl_addr[15:8] == 8'h32);
@@ -819,7 +897,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
  
    always_comb begin
      flop_rdata = '0;
-@@ -402,6 +479,8 @@
+@@ -402,6 +478,8 @@
        flop_rdata = share_rdata;
      end else if (target_slot) begin
        flop_rdata = tbl_addr[9] ? slotb_word : slot_word;
@@ -870,11 +948,11 @@ diff -ruN a/rtl/share_table.sv b/rtl/share_table.sv
 +  always_comb begin
 +    for (int vf = 0; vf < VFS; vf++) begin
 +      borrow_stay[vf] = (share[vf] != '0) & ($signed(margin[vf]) < 1)
-+                      & ($signed({margin[vf][DEFICIT_BITS-1], margin[vf]}) + $signed({2'b0, allowance[vf]}) > 0);
++                      & ($signed(margin[vf]) + $signed({2'b0, allowance[vf]}) > 0);
 +      borrow_up[vf] = (share[vf] != '0) & ($signed(margin[vf]) < 2)
-+                    & ($signed({margin[vf][DEFICIT_BITS-1], margin[vf]}) + $signed({2'b0, allowance[vf]}) > 1);
++                    & ($signed(margin[vf]) + $signed({2'b0, allowance[vf]}) > 1);
 +      borrow_down[vf] = (share[vf] != '0) & ($signed(margin[vf]) < 0)
-+                      & ($signed({margin[vf][DEFICIT_BITS-1], margin[vf]}) + $signed({2'b0, allowance[vf]}) > -1);
++                      & ($signed(margin[vf]) + $signed({2'b0, allowance[vf]}) > -1);
 +    end
 +  end
 +

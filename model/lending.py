@@ -13,15 +13,17 @@ class LendingScheduler(Scheduler):
         self.waiting = [False] * VFS
         self.heard = [False] * VFS
         self.quiet = [False] * VFS
+        self.turn = 0
+        self.turn_held = 0
+        self.stale_count = 0
         self.used = [0] * VFS
+        self.lender = [False] * VFS
         self.wanting = [False] * VFS
+        self.claim_sum = 0
+        self.weight_sum = 0
         self.pool = 0
         self.weight = 0
-        self.weight_sample = 0
-        self.step_phase = 0
-        self.target = [0] * VFS
-        self.raise_step = [False] * VFS
-        self.lower_step = [False] * VFS
+        self.division = [(VFS - 1, 0), (VFS - 2, 0)]
         self.allowance = [0] * VFS
         self.standing = [0] * VFS
         self.open_borrow = False
@@ -41,11 +43,8 @@ class LendingScheduler(Scheduler):
         self.borrow_count[vf] = 0
         self.take_count[vf] = 0
 
-    def lender(self, vf):
-        return self.quiet[vf] and self.used[vf] < self.share[vf]
-
     def read_lend_state(self, vf):
-        return (self.used[vf] << 8) | (self.wanting[vf] << 7) | (self.lender(vf) << 6) | self.allowance[vf]
+        return (self.used[vf] << 8) | (self.wanting[vf] << 7) | (self.lender[vf] << 6) | self.allowance[vf]
 
     def read_lend(self, vf):
         return (self.borrow_count[vf] << 16) | self.take_count[vf]
@@ -146,13 +145,25 @@ class LendingScheduler(Scheduler):
     def tick_now(self):
         return self.tick_count + 1 == self.config.tick_period
 
+    def lend_cleared(self):
+        return dict(waiting=[False] * VFS, lendable=[False] * len(self.slots), heard=[False] * VFS,
+                    quiet=[False] * VFS, turn=0, turn_held=self.held[0], stale_count=self.stale_held(0),
+                    used=[0] * VFS, lender=[False] * VFS, wanting=[False] * VFS,
+                    claim_sum=0, weight_sum=0, pool=0, weight=0, division=[(VFS - 1, 0), (VFS - 2, 0)],
+                    allowance=[0] * VFS, standing=[0] * VFS)
+
+    # ceil(pool x share / weight), with the share cut to the weight so that
+    # the quotient stays within the pool
+    def quotient(self, vf, wanting):
+        if not wanting or self.weight == 0:
+            return 0
+        factor = min(self.share[vf], self.weight)
+        return (self.pool * factor + self.weight - 1) // self.weight
+
     def lend_next(self):
         if not self.lend:
-            return dict(waiting=[False] * VFS, lendable=[False] * len(self.slots), heard=[False] * VFS,
-                        quiet=[False] * VFS, used=[0] * VFS,
-                        wanting=[False] * VFS, pool=0, weight=0, weight_sample=0, step_phase=0,
-                        target=[0] * VFS, raise_step=[False] * VFS, lower_step=[False] * VFS,
-                        allowance=[0] * VFS, standing=[0] * VFS)
+            return self.lend_cleared()
+        slots = len(self.slots)
         waiting = [self.waiting_now(vf) for vf in range(VFS)]
         if self.tick_now():
             heard = [False] * VFS
@@ -160,37 +171,44 @@ class LendingScheduler(Scheduler):
         else:
             heard = [self.heard[vf] or waiting[vf] for vf in range(VFS)]
             quiet = [self.quiet[vf] and not waiting[vf] for vf in range(VFS)]
-        wanting = [self.waiting[vf] and self.share[vf] > 0 and self.held[vf] >= self.share[vf]
-                   for vf in range(VFS)]
         # an idle slot of a VF with a waiting queue stays with that VF
         lendable = [self.stale[slot] and not waiting[vf_of(entry.queue)]
                     for slot, entry in enumerate(self.slots)]
+
+        # VF in turn, with its held and stale counts taken in the cycle before
+        vf = self.turn
+        following = (vf + 1) % VFS
+        share = self.share[vf]
+        held = self.turn_held
+        used = held - self.stale_count
+        lender = self.quiet[vf] and used < share
+        wanting = self.waiting[vf] and share > 0 and held >= share
         values = {
             "waiting": waiting,
             "lendable": lendable,
             "heard": heard,
             "quiet": quiet,
-            "used": [self.held[vf] - self.stale_held(vf) for vf in range(VFS)],
-            "wanting": wanting,
-            "pool": len(self.slots) - sum(self.share)
-            + sum(self.share[vf] - self.used[vf] for vf in range(VFS) if self.lender(vf)),
-            "weight": sum(self.share[vf] for vf in range(VFS) if wanting[vf]),
+            "turn": following,
+            "turn_held": self.held[following],
+            "stale_count": self.stale_held(following),
+            "used": self.used[:vf] + [used] + self.used[vf + 1:],
+            "lender": self.lender[:vf] + [lender] + self.lender[vf + 1:],
+            "wanting": self.wanting[:vf] + [wanting] + self.wanting[vf + 1:],
             "standing": list(self.allowance),
-            "step_phase": 1 - self.step_phase,
         }
-        if self.step_phase == 0:
-            values["target"] = [self.pool * self.share[vf] if self.wanting[vf] else 0 for vf in range(VFS)]
-            values["weight_sample"] = self.weight
-            values["allowance"] = [
-                self.allowance[vf] + (1 if self.raise_step[vf] else -1 if self.lower_step[vf] else 0)
-                for vf in range(VFS)]
+
+        # sweep, both sums stopping at the slot count
+        claim_sum = min(slots, self.claim_sum + (used if lender else share))
+        weight_sum = min(slots, self.weight_sum + (share if wanting else 0))
+        if vf == VFS - 1:
+            values.update(claim_sum=0, weight_sum=0, pool=slots - claim_sum, weight=weight_sum)
         else:
-            sample = self.weight_sample
-            products = [self.allowance[vf] * sample for vf in range(VFS)]
-            values["raise_step"] = [products[vf] < self.target[vf] and self.allowance[vf] < len(self.slots)
-                                    for vf in range(VFS)]
-            values["lower_step"] = [self.allowance[vf] > 0 and products[vf] >= self.target[vf] + sample
-                                    for vf in range(VFS)]
+            values.update(claim_sum=claim_sum, weight_sum=weight_sum)
+
+        # the allowance of the VF in turn is written two cycles later
+        values["division"] = [(vf, self.quotient(vf, wanting)), self.division[0]]
+        written, quotient = self.division[1]
+        values["allowance"] = self.allowance[:written] + [quotient] + self.allowance[written + 1:]
         return values
 
     def step(self, cycle, *pins):

@@ -1,7 +1,7 @@
 import unittest
 
-from lending import BORROW_COUNT_LIMIT, LendingSystem
-from reference import BEATS, Config, ModelError, QUEUES_PER_VF, System
+from lending import BORROW_COUNT_LIMIT, LendingScheduler, LendingSystem
+from reference import BEATS, Config, ModelError, QUEUES_PER_VF, VFS, System
 
 
 def make_system(slots=32, shares=(), ticks=1, tick_period=8, **options):
@@ -192,6 +192,50 @@ def lent_share():
     return system
 
 
+def lend_table(slots, shares):
+    scheduler = LendingScheduler(Config(slots=slots, tick_period=1 << 20))
+    for vf, share in shares.items():
+        assert scheduler.write_share(vf, share)
+    scheduler.write_lend(True)
+    return scheduler
+
+
+def want(scheduler, vf):
+    scheduler.ready[queue(vf, 0)] = True
+
+
+# the turn of a VF, with the counts that the cycle before registers for it
+def serve(scheduler, vf):
+    scheduler.turn = vf
+    scheduler.turn_held = scheduler.held[vf]
+    scheduler.stale_count = scheduler.stale_held(vf)
+
+
+# the lend table alone, with its inputs set by the test
+def run_lend_table(scheduler, cycles):
+    seen = []
+    for _ in range(cycles):
+        for name, value in scheduler.lend_next().items():
+            setattr(scheduler, name, value)
+        seen.append(lend_registers(scheduler))
+    return seen
+
+
+def lend_registers(scheduler):
+    return ([scheduler.read_lend_state(vf) for vf in range(VFS)], scheduler.read_lend_pool(),
+            list(scheduler.standing))
+
+
+# VF 0 lends its whole share of 6 and VF 15, at its share of 2, wants
+def one_borrower():
+    scheduler = lend_table(8, {0: 6, 15: 2})
+    scheduler.quiet[0] = True
+    scheduler.held[15] = 2
+    want(scheduler, 15)
+    serve(scheduler, 0)
+    return scheduler
+
+
 class Lending(unittest.TestCase):
 
     def test_lend_off_matches_the_base(self):
@@ -288,8 +332,8 @@ class Lending(unittest.TestCase):
         self.assertEqual(scheduler.held[:3], [0, 2, 2])
         self.assertEqual(system.violations, [])
 
-    # the up and down comparisons leave exactly one value between them, so
-    # the allowance settles on ceil(3 x 1 / 2) and stays there
+    # each turn of a VF sets its allowance to ceil(3 x 1 / 2), so it stays
+    # there without toggling
     def test_allowance_settles_on_the_rounded_up_target(self):
         system = lending_system(5, [(0, 3), (1, 1), (2, 1)], work_cycles=2)
         for index in range(6):
@@ -330,18 +374,21 @@ class Lending(unittest.TestCase):
         self.assertLess(latencies[len(latencies) // 2], 30)
         self.assertEqual(system.violations, [])
 
+    # a VF whose own share is missing from the weight would get 8 x 4 / 1
     def test_allowance_stops_at_the_slot_count(self):
-        scheduler = lending_system(8, [(0, 4), (1, 4)]).scheduler
-        scheduler.step_phase = 1
-        scheduler.allowance[1] = 8
-        scheduler.weight_sample = 1
-        scheduler.target[1] = 64
-        values = scheduler.lend_next()
-        self.assertFalse(values["raise_step"][1])
-        scheduler.allowance[1] = 0
-        scheduler.target[1] = 0
-        values = scheduler.lend_next()
-        self.assertFalse(values["lower_step"][1])
+        scheduler = lend_table(8, {1: 4})
+        scheduler.pool = 8
+        scheduler.weight = 1
+        scheduler.held[1] = 4
+        scheduler.waiting[1] = True
+        want(scheduler, 1)
+        serve(scheduler, 1)
+        run_lend_table(scheduler, 3)
+        self.assertEqual(scheduler.allowance[1], 8)
+        scheduler.weight = 0
+        serve(scheduler, 1)
+        run_lend_table(scheduler, 3)
+        self.assertEqual(scheduler.allowance[1], 0)
 
     def test_counts_stop_and_clear(self):
         system = lending_system(9, [(0, 3), (1, 4), (2, 2)], work_cycles=2)
@@ -356,6 +403,104 @@ class Lending(unittest.TestCase):
         scheduler.clear_counts(1)
         self.assertEqual(scheduler.read_lend(1), 0)
 
+
+class LendTable(unittest.TestCase):
+
+    # slots in use and class flags of a VF are registered only in its turn,
+    # and its allowance two cycles later
+    def test_registers_change_only_in_the_turn_of_their_vf(self):
+        system = lent_share()
+        scheduler = system.scheduler
+        changes = 0
+        for _ in range(400):
+            turn = scheduler.turn
+            before = [scheduler.read_lend_state(vf) for vf in range(VFS)]
+            system.step()
+            after = [scheduler.read_lend_state(vf) for vf in range(VFS)]
+            for vf in range(VFS):
+                if vf != turn:
+                    self.assertEqual(before[vf] >> 6, after[vf] >> 6, f"VF {vf} in the turn of VF {turn}")
+                if vf != (turn - 2) % VFS:
+                    self.assertEqual(before[vf] & 0x3F, after[vf] & 0x3F, f"allowance of VF {vf}")
+            changes += before != after
+            system.doorbell(queue(0, 30 + system.cycle % 3), system.cycle)
+        self.assertGreater(changes, 5)
+        self.assertEqual(system.violations, [])
+
+    # pool 8 - (1 + 4 + 1) with VF 0 a lender using 1 slot, weight 4 of VF 1,
+    # and VF 1 allowed ceil(2 x 4 / 4)
+    def test_pool_and_weight_after_a_sweep(self):
+        scheduler = lend_table(8, {0: 3, 1: 4, 2: 1})
+        scheduler.quiet[0] = True
+        scheduler.held[:3] = [1, 5, 0]
+        want(scheduler, 1)
+        serve(scheduler, 0)
+        seen = run_lend_table(scheduler, 32)
+        self.assertEqual([pool for _, pool, _ in seen[:15]], [0] * 15)
+        self.assertEqual({pool for _, pool, _ in seen[15:]}, {(4 << 16) | 2})
+        self.assertEqual(seen[-1][0][:3], [0x140, 0x582, 0])
+
+    # the share of 8 moves from VF 0 to VF 15 after the turn of VF 0 in the
+    # second sweep, the first with its waiting flag registered. both turns
+    # count it, so the claims and weights reach 16 and stop at 8
+    def test_sweep_sums_stop_at_the_slot_count(self):
+        scheduler = lend_table(8, {0: 8})
+        scheduler.held[0] = 8
+        want(scheduler, 0)
+        serve(scheduler, 0)
+        run_lend_table(scheduler, VFS + 1)
+        self.assertTrue(scheduler.wanting[0])
+        scheduler.write_share(0, 0)
+        scheduler.write_share(15, 8)
+        scheduler.held[0] = 0
+        scheduler.held[15] = 8
+        want(scheduler, 15)
+        seen = run_lend_table(scheduler, 15)
+        self.assertEqual(seen[-1][1], (8 << 16) | 0)
+
+    # 0 to ceil(6 x 2 / 2) in one write, three cycles after the turn of VF 15
+    # in the second sweep, and back to 0 in one write
+    def test_allowance_jumps_to_its_target(self):
+        scheduler = one_borrower()
+        seen = run_lend_table(scheduler, 64)
+        allowances = [states[15] & 0x3F for states, _, _ in seen]
+        self.assertEqual(allowances, [0] * 33 + [6] * 31)
+        scheduler.quiet[0] = False
+        seen = run_lend_table(scheduler, 64)
+        allowances = [states[15] & 0x3F for states, _, _ in seen]
+        self.assertEqual(allowances, [6] * allowances.count(6) + [0] * allowances.count(0))
+        self.assertEqual(allowances[-1], 0)
+
+    # VF 0 stops lending in cycle m, through its quiet flag, read in its
+    # turn, or its held count, read in the cycle before. with k cycles from
+    # the first turn that reads the change to the next turn of VF 0, the
+    # allowance of VF 15 is the last field to settle, at m + k + 34 or
+    # m + k + 35. the worst case is m + 50, a held count in the turn of VF 0
+    def test_settle_bound(self):
+        def stop_quiet(scheduler):
+            scheduler.quiet[0] = False
+
+        def fill_share(scheduler):
+            scheduler.held[0] = 6
+
+        cases = [(stop_quiet, lambda turn: 34 + (VFS - turn) % VFS),
+                 (fill_share, lambda turn: 35 + (VFS - 1 - turn) % VFS)]
+        worst = 0
+        for change, bound in cases:
+            for turn in range(VFS):
+                scheduler = one_borrower()
+                run_lend_table(scheduler, 80 + turn)
+                self.assertEqual(scheduler.allowance[15], 6)
+                change(scheduler)
+                seen = [lend_registers(scheduler)] + run_lend_table(scheduler, 120)
+                final = seen[-1]
+                self.assertEqual(final[0][15] & 0x3F, 0)
+                settled = max(cycle for cycle, registers in enumerate(seen) if registers[:2] != final[:2]) + 1
+                standing = max(cycle for cycle, registers in enumerate(seen) if registers[2] != final[2]) + 1
+                self.assertEqual((settled, standing), (bound(turn), bound(turn) + 1),
+                                 f"{change.__name__} in the turn of VF {turn}")
+                worst = max(worst, settled)
+        self.assertEqual(worst, 50)
 
 class BadInput(unittest.TestCase):
 

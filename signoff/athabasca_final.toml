@@ -99,8 +99,7 @@ scheme = "qualified"
 from = ["u_apb_slave.request_write", "u_apb_slave.request_wdata", "u_apb_slave.request_address", "u_apb_crossing.response_error", "u_apb_crossing.response_rdata"]
 reason = "held stable while the synchronized request or acknowledge is up"
 
-# The base revision's lost-reset test bug, run through the final revision's reset check, which
-# reads the lending RTL as Yosys elaborates it (see tests/reset_x/reset_x.mk).
+# The base revision's lost-reset test bug, run through the final revision's reset check
 [[fault]]
 patch = "tests/faults/reset_x_lost_reset.patch"
 command = "make check-reset-x-final"

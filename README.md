@@ -98,9 +98,10 @@ that catch the two lend-table mutants that survived before: every VF in
 turn holds every slot idle until the slots go stale and must then lend its
 whole share (LEND_STATE reads 0x40, LEND_POOL the whole pool at weight 0),
 and with the scheduler stopped each VF alone wanting slots must reach an
-allowance of SLOTS - 16 + v. The sweeps check settled values, so the
-allowance's step timing is not checked cycle by cycle, and a VF is not driven
-to borrow up to its allowance in them. A second test of an entry (`+then=`)
+allowance of SLOTS - 16 + v. The sweeps check settled values, so the timing
+of the allowances (specification, section Share lending (final revision)) is
+not checked cycle by cycle, and a VF is not driven to borrow up to its
+allowance in them. A second test of an entry (`+then=`)
 starts from the default neighbour settings, but it shares the first test's
 cycle count, statistics and SRAM contents. After a lowered TICK the bench's
 lending model takes the new period at once while the running tick ends on
@@ -140,14 +141,8 @@ The steps are:
   `signoff`;
 - `make model-reference`: the reference model's unit tests;
 - `make check-reset-x`: a four-state Icarus simulation in which no control
-  output may be unknown after reset. Icarus Verilog 13 cannot elaborate the
-  final revision's lending RTL (variable-index selects of packed 2-D
-  arrays), so the final revision's run of it (`make check-reset-x-final`,
-  and its step in `make signoff`) simulates the RTL as Yosys elaborates it
-  (`read_slang`, `proc`, `write_verilog`) with the same bench. That form
-  differs from the source's own four-state behaviour: an unknown `if`
-  select there merges both branches where the source takes its else
-  branch, and no other difference has been checked;
+  output may be unknown after reset; `make check-reset-x-final` runs it on
+  the final revision's source;
 - `make flow-ci`: synthesis, floorplan and global placement, failing on an
   unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply pin;
@@ -204,7 +199,7 @@ The project's own checks, each seen to fail once on a bad input:
 | Check | Bad input that made it fail |
 |---|---|
 | `make check-reset-x` | `tests/faults/reset_x_lost_reset.patch` (a lost reset in the dispatch unit) |
-| `make check-reset-x-final` (the final revision's reset check on the elaborated RTL) | the same patch, under the lending patch (a `[[fault]]` of `signoff/athabasca_final.toml`) |
+| `make check-reset-x-final` (the final revision's reset check) | the same patch, under the lending patch (a `[[fault]]` of `signoff/athabasca_final.toml`) |
 | `make flow-ci` | a damaged copy with two unknown SDC names, an output delay removed, overlapping unfixed macros and a disconnected supply pin |
 | `make check-floorplan` | `flow/check_floorplan.py --damage` (a turned macro, a cell in a halo, a cut scan chain, a strap on M5) |
 | `make check-slvt` | a netlist with 41% SLVT cells |
@@ -286,11 +281,6 @@ Misses, limits and weaknesses that stand open:
   the port budgets is therefore chosen before the balance; the base
   revision's sign-off (route-8 to route-10) shows no miss from it, but its
   flow's port timing is not read on the tree as built.
-- Icarus Verilog 13 cannot elaborate the final revision's lending RTL
-  (variable-index selects of packed 2-D arrays in the share and lend
-  tables), so the final revision's four-state reset check simulates the RTL
-  as Yosys elaborates it, not the source (section Building and testing).
-  In route-9, before that change, the check could not run.
 - The hold slack is thin: +1.4 ps in func and +0.8 ps in `shift` at FF in
   the base revision, +3.5 ps in both modes in the final revision (route-10). The ECO stage takes back every SLVT swap that would
   break hold, but adds no margin.
