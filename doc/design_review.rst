@@ -242,13 +242,15 @@ divides for the allowance, was reviewed the same way by a fresh reviewer from
 the requirements, the plan and the revised section, and gave the cases R3-1
 to R3-9. The specification, section Share lending, carries every fix. Model
 tests are those of `make model-reference`, named without their class. The
-bench runs of the final revision are named `lend_*`. On the redesigned RTL
-every one of them passes in the final revision's function run (`signoff run
-signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`)
-except the run of `lend_off` followed by `lend_workload`, which stands open
-in the bench's pending list: after the bench raises TICK to 4095 it judges a
-slot that went stale under the earlier 32-cycle tick against the new period,
-while the rule keeps a stale slot stale for as long as it stays idle.
+bench runs of the final revision are named `lend_*`, and every one of them
+passes on the redesigned RTL in the final revision's function run (`signoff
+run signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`).
+On the first form of the redesign the run of `lend_off` followed by
+`lend_workload` failed: after the bench raised TICK from 32 to 4095 cycles, a
+slot that had gone stale under the short tick was lent 376 cycles after its
+idle report, less than a tick of the new period. A TICK write now clears
+every stale flag (specification, section Classes, pool and weight;
+`test_tick_write_starts_the_idleness_over`).
 
 .. list-table::
    :header-rows: 1
@@ -479,5 +481,5 @@ while the rule keeps a stale slot stale for as long as it stays idle.
 With LEND at 0 the final revision equals the base revision from a core reset
 on (`test_lend_off_matches_the_base`). The final revision's bench, in
 `signoff run signoff/athabasca_final.toml --only lock,design,bench`, passes
-15 of 16 items on the redesigned RTL (doorbell to dispatch in 6 cycles, 267
-cycles a save and restore pair), with the miss above.
+16 of 16 items on the redesigned RTL (doorbell to dispatch in 6 cycles, 267
+cycles a save and restore pair).

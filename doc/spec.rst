@@ -394,7 +394,9 @@ A queue is waiting when its ready bit is set and it holds no slot. A queue in
 the candidate register counts as waiting until its decision, and so does a
 refused candidate in the cycle after its decision. A slot is stale when it
 has been idle, and not switching, through a whole scheduler tick, and it
-stops being stale when it stops being idle. A stale slot is lendable while
+stops being stale when it stops being idle. A write to TICK clears every stale
+flag, so that a slot is lent only after a whole tick at the new period. A
+stale slot is lendable while
 its owner has no waiting queue. The slots in use of a VF are the slots it
 holds less its stale slots.
 

@@ -1,42 +1,47 @@
 diff -ruN a/rtl/athabasca.sv b/rtl/athabasca.sv
 --- a/rtl/athabasca.sv
 +++ b/rtl/athabasca.sv
-@@ -113,6 +113,7 @@
+@@ -113,6 +113,8 @@
    logic         access_error;
  
    logic         sched_enable;
 +  logic         lend_enable;
++  logic         tick_written;
    logic [15:0]  tick_period;
    logic [39:10] save_base;
    logic [5:0]   share_sum;
-@@ -214,6 +215,7 @@
+@@ -214,6 +216,8 @@
      .access_rdata   (access_rdata),
      .access_error   (access_error),
      .sched_enable   (sched_enable),
 +    .lend_enable    (lend_enable),
++    .tick_written   (tick_written),
      .tick_period    (tick_period),
      .save_base      (save_base),
      .share_sum      (share_sum),
-@@ -268,6 +270,7 @@
+@@ -268,6 +272,8 @@
      .rest_end_valid    (rest_end_valid),
      .rest_end_slot     (rest_end_slot),
      .sched_enable      (sched_enable),
 +    .lend_enable       (lend_enable),
++    .tick_written      (tick_written),
      .tick_period       (tick_period),
      .share_sum         (share_sum),
      .tbl_req           (tbl_req),
 diff -ruN a/rtl/csr.sv b/rtl/csr.sv
 --- a/rtl/csr.sv
 +++ b/rtl/csr.sv
-@@ -11,6 +11,7 @@
+@@ -11,7 +11,9 @@
    output logic [31:0] access_rdata,
    output logic        access_error,
    output logic        sched_enable,
 +  output logic        lend_enable,
    output logic [15:0] tick_period,
++  output logic        tick_written,
    output logic [39:10] save_base,
    input  logic [5:0]  share_sum,
-@@ -30,10 +31,14 @@
+   input  logic        axi_error,
+@@ -30,10 +32,14 @@
    localparam logic [15:0] SAVE_BASE_LO_ADDRESS = 16'h3308;
    localparam logic [15:0] SAVE_BASE_HI_ADDRESS = 16'h330C;
    localparam logic [15:0] STATUS_ADDRESS = 16'h3310;
@@ -51,7 +56,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
    logic        local_select;
    logic        local_ack;
    logic        local_write;
-@@ -51,7 +56,9 @@
+@@ -51,7 +57,9 @@
    logic [31:0] local_rdata;
  
    // decode
@@ -62,9 +67,18 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
    assign control_hit = access_address == CONTROL_ADDRESS[15:2];
    assign tick_hit = access_address == TICK_ADDRESS[15:2];
    assign save_base_lo_hit = access_address == SAVE_BASE_LO_ADDRESS[15:2];
-@@ -79,11 +86,13 @@
+@@ -78,12 +86,22 @@
+ 
    always_ff @(posedge clk) begin
      if (logic_reset) begin
++      tick_written <= 1'b0;
++    end else begin
++      tick_written <= local_write & tick_hit;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (logic_reset) begin
        sched_enable <= 1'b0;
 +      lend_enable <= 1'b0;
        tick_period <= TICK_RESET;
@@ -76,7 +90,7 @@ diff -ruN a/rtl/csr.sv b/rtl/csr.sv
        end
        if (tick_hit) begin
          tick_period <= access_wdata[15:0];
-@@ -109,7 +118,7 @@
+@@ -109,7 +127,7 @@
    end
  
    // read words
@@ -685,15 +699,16 @@ diff -ruN a/rtl/queue_pick.sv b/rtl/queue_pick.sv
 diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
 --- a/rtl/scheduler.sv
 +++ b/rtl/scheduler.sv
-@@ -41,6 +41,7 @@
+@@ -41,6 +41,8 @@
    input  logic        rest_end_valid,
    input  logic [5:0]  rest_end_slot,
    input  logic        sched_enable,
 +  input  logic        lend_enable,
++  input  logic        tick_written,
    input  logic [15:0] tick_period,
    output logic [5:0]  share_sum,
    input  logic        tbl_req,
-@@ -73,6 +74,7 @@
+@@ -73,6 +75,7 @@
  
    // decision
    logic                                 credit_empty;
@@ -701,7 +716,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
    logic                                 advance;
    logic                                 lookup;
    logic                                 refused;
-@@ -87,6 +89,8 @@
+@@ -87,6 +90,8 @@
    logic [QUEUE_BITS-1:0]                decided_queue;
    logic                                 decided_save;
    logic                                 decided_restore;
@@ -710,7 +725,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
    logic [SLOT_BITS-1:0]                 decided_slot;
    logic [DESC_BITS-1:0]                 decided_desc;
    logic [WPTR_BITS-1:0]                 decided_wptr;
-@@ -101,13 +105,24 @@
+@@ -101,13 +106,24 @@
    logic [VFS-1:0]                       vf_below;
    logic [VFS-1:0]                       vf_below_displaced;
    logic [VFS-1:0]                       vf_above;
@@ -735,7 +750,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
    logic [SLOTS-1:0]                     update_waiting;
    logic [SLOTS-1:0][QUEUE_BITS-1:0]     slot_queue;
    logic                                 idle_valid;
-@@ -126,6 +141,9 @@
+@@ -126,6 +142,9 @@
    logic                                 target_wptr;
    logic                                 target_share;
    logic                                 target_slot;
@@ -745,7 +760,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
    logic                                 target_sram;
    logic                                 access;
    logic                                 desc_grant;
-@@ -136,6 +154,8 @@
+@@ -136,6 +155,8 @@
    logic [WPTR_BITS-1:0]                 wptr_rdata;
    logic                                 share_error;
    logic [31:0]                          share_rdata;
@@ -754,7 +769,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
    logic [31:0]                          slot_word;
    logic [31:0]                          slotb_word;
    logic [31:0]                          flop_rdata;
-@@ -190,12 +210,15 @@
+@@ -190,12 +211,15 @@
      .saved           (saved),
      .busy            (busy),
      .credit_empty    (credit_empty),
@@ -770,7 +785,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
      .further_below   (further_below),
      .candidate_valid (candidate_valid),
      .candidate_queue (candidate_queue),
-@@ -209,6 +232,7 @@
+@@ -209,6 +233,7 @@
      .candidate_queue    (candidate_queue),
      .candidate_saved    (candidate_saved),
      .sched_enable       (sched_enable),
@@ -778,7 +793,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
      .map_blocked        (map_blocked),
      .doorbell_waiting   (doorbell_waiting),
      .map_room           (map_room),
-@@ -216,13 +240,19 @@
+@@ -216,13 +241,19 @@
      .slot_valid         (slot_valid),
      .slot_idle          (slot_idle),
      .slot_over          (slot_over),
@@ -798,7 +813,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
      .advance            (advance),
      .lookup             (lookup),
      .refused            (refused),
-@@ -232,6 +262,7 @@
+@@ -232,6 +263,7 @@
      .held_increment     (held_increment),
      .victim_open_below  (victim_open_below),
      .victim_open_own    (victim_open_own),
@@ -806,7 +821,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
      .displaced_valid    (displaced_valid),
      .decided_fire       (decided_fire),
      .decided_keep_ready (decided_keep_ready),
-@@ -239,6 +270,8 @@
+@@ -239,6 +271,8 @@
      .decided_queue      (decided_queue),
      .decided_save       (decided_save),
      .decided_restore    (decided_restore),
@@ -815,7 +830,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
      .release_valid      (release_valid),
      .release_queue      (release_queue)
    );
-@@ -251,11 +284,17 @@
+@@ -251,11 +285,17 @@
      .displaced_valid (displaced_valid),
      .displaced_vf    (release_queue[QUEUE_BITS-1:INDEX_BITS]),
      .candidate_vf    (candidate_queue[QUEUE_BITS-1:INDEX_BITS]),
@@ -833,7 +848,15 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
      .further_below   (further_below),
      .share_sum       (share_sum),
      .access_valid    (access & target_share),
-@@ -295,6 +334,9 @@
+@@ -272,6 +312,7 @@
+     .logic_reset        (logic_reset),
+     .scan_en            (scan_en),
+     .tick_period        (tick_period),
++    .tick_written       (tick_written),
+     .victim             (victim),
+     .candidate_queue    (candidate_queue),
+     .candidate_slice    (candidate_slice),
+@@ -295,6 +336,9 @@
      .slot_idle          (slot_idle),
      .slot_over          (slot_over),
      .map_pending        (map_pending),
@@ -843,7 +866,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
      .slot_queue         (slot_queue),
      .old_save_index     (old_save_index),
      .read_slot          (tbl_addr[7:2]),
-@@ -302,6 +344,37 @@
+@@ -302,6 +346,37 @@
      .slotb_word         (slotb_word)
    );
  
@@ -881,7 +904,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
    descriptor_table u_descriptor_table (
      .clk          (clk),
      .map_read     (lookup),
-@@ -390,11 +463,14 @@
+@@ -390,11 +465,14 @@
    assign target_wptr = tbl_addr[15:12] == 4'h2;
    assign target_share = tbl_addr[15:7] == 9'h060;
    assign target_slot = (tbl_addr[15:8] == 8'h31) | (tbl_addr[15:8] == 8'h32);
@@ -897,7 +920,7 @@ diff -ruN a/rtl/scheduler.sv b/rtl/scheduler.sv
  
    always_comb begin
      flop_rdata = '0;
-@@ -402,6 +478,8 @@
+@@ -402,6 +480,8 @@
        flop_rdata = share_rdata;
      end else if (target_slot) begin
        flop_rdata = tbl_addr[9] ? slotb_word : slot_word;
@@ -997,7 +1020,15 @@ diff -ruN a/rtl/share_table.sv b/rtl/share_table.sv
 diff -ruN a/rtl/slot_table.sv b/rtl/slot_table.sv
 --- a/rtl/slot_table.sv
 +++ b/rtl/slot_table.sv
-@@ -31,6 +31,9 @@
+@@ -8,6 +8,7 @@
+   input  logic                                logic_reset,
+   input  logic                                scan_en,
+   input  logic [BUDGET_BITS-1:0]              tick_period,
++  input  logic                                tick_written,
+   input  logic [SLOTS-1:0]                    victim,
+   input  logic [QUEUE_BITS-1:0]               candidate_queue,
+   input  logic [BUDGET_BITS-1:0]              candidate_slice,
+@@ -31,6 +32,9 @@
    output logic [SLOTS-1:0]                    slot_idle,
    output logic [SLOTS-1:0]                    slot_over,
    output logic [SLOTS-1:0]                    map_pending,
@@ -1007,7 +1038,7 @@ diff -ruN a/rtl/slot_table.sv b/rtl/slot_table.sv
    output logic [SLOTS-1:0][QUEUE_BITS-1:0]    slot_queue,
    output logic [SAVE_INDEX_BITS-1:0]          old_save_index,
    input  logic [SLOT_BITS-1:0]                read_slot,
-@@ -54,6 +57,8 @@
+@@ -54,6 +58,8 @@
    logic [SLOTS-1:0]                        rest_pending_next;
    logic [SLOTS-1:0]                        idle_next;
    logic [SLOTS-1:0]                        switching_next;
@@ -1016,7 +1047,7 @@ diff -ruN a/rtl/slot_table.sv b/rtl/slot_table.sv
    logic [SLOTS-1:0]                        budget_write;
    logic [SLOTS-1:0]                        budget_reload;
    logic [SLOTS-1:0]                        queue_clock;
-@@ -65,6 +70,7 @@
+@@ -65,6 +71,7 @@
  
    // scheduler tick
    assign tick = tick_count == '0;
@@ -1024,7 +1055,7 @@ diff -ruN a/rtl/slot_table.sv b/rtl/slot_table.sv
  
    always_ff @(posedge clk) begin
      if (logic_reset) begin
-@@ -88,6 +94,7 @@
+@@ -88,6 +95,7 @@
  
    // slot state
    assign switching = map_pending | save_pending | rest_pending;
@@ -1032,7 +1063,7 @@ diff -ruN a/rtl/slot_table.sv b/rtl/slot_table.sv
    assign counting = slot_valid & ~switching & ~slot_over;
    // A switching slot has not started its budget yet, so a new time slice for
    // its VF replaces the one loaded at the decision.
-@@ -106,6 +113,20 @@
+@@ -106,6 +114,21 @@
    // Reports from before the map is taken belong to the previous queue.
    // A doorbell clears the flag and wins over a report in the same cycle.
    assign idle_next = ~victim & ~doorbell_hit & (idle | (idle_hit & slot_valid & ~map_pending));
@@ -1040,9 +1071,10 @@ diff -ruN a/rtl/slot_table.sv b/rtl/slot_table.sv
 +
 +  // A slot is stale once it has been idle through a whole scheduler tick.
 +  // Only stale slots are lent, so a queue that runs dry between doorbells
-+  // keeps its slot.
++  // keeps its slot. A TICK write starts the idleness over, so that a slot is
++  // lent only after a whole tick of the new period.
 +  always_ff @(posedge clk) begin
-+    if (logic_reset) begin
++    if (logic_reset || tick_written) begin
 +      idle_through <= '0;
 +      slot_stale <= '0;
 +    end else begin
@@ -1053,7 +1085,7 @@ diff -ruN a/rtl/slot_table.sv b/rtl/slot_table.sv
  
    always_ff @(posedge clk) begin
      if (logic_reset) begin
-@@ -119,7 +140,7 @@
+@@ -119,7 +142,7 @@
      end else begin
        slot_valid <= slot_valid | victim;
        idle <= idle_next;

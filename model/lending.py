@@ -43,6 +43,11 @@ class LendingScheduler(Scheduler):
         self.borrow_count[vf] = 0
         self.take_count[vf] = 0
 
+    # a TICK write starts the idleness of every slot over
+    def write_tick(self):
+        self.idle_through = [False] * self.config.slots
+        self.stale = [False] * self.config.slots
+
     def read_lend_state(self, vf):
         return (self.used[vf] << 8) | (self.wanting[vf] << 7) | (self.lender[vf] << 6) | self.allowance[vf]
 

@@ -309,6 +309,20 @@ class Lending(unittest.TestCase):
                 self.assertLessEqual(takes, 20000 // period + 1)
             self.assertEqual(system.violations, [])
 
+    # a slot that went stale is lent only after two more ticks once TICK is written
+    def test_tick_write_starts_the_idleness_over(self):
+        system = lending_system(4, [(0, 2)], tick_period=8, work_cycles=1)
+        scheduler = system.scheduler
+        system.doorbell(queue(0, 0), 2)
+        system.run(200)
+        self.assertTrue(any(scheduler.stale))
+        scheduler.write_tick()
+        self.assertFalse(any(scheduler.stale))
+        system.run(8)
+        self.assertFalse(any(scheduler.stale))
+        system.run(9)
+        self.assertTrue(any(scheduler.stale))
+
     # VF 1 may borrow but holds exactly its share, and its own slots run out
     # of budget while VF 2 holds a slot beyond a lowered share
     def test_borrower_at_its_share_rotates_its_own_slots(self):
