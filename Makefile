@@ -28,8 +28,11 @@ function:
 ci-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
 
+# the revision whose planned utilization the floorplan script applies
+FLOORPLAN_REVISION ?= base
+
 check-floorplan: place
-	openroad -exit -no_splash -python flow/check_floorplan.py $(PLACED_ODB)
+	openroad -exit -no_splash -python flow/check_floorplan.py --revision $(FLOORPLAN_REVISION) $(PLACED_ODB)
 
 # Every step of a list runs, and the summary line counts them.
 define run_steps
@@ -79,7 +82,9 @@ FINAL_MAKE = $(MAKE) --no-print-directory FLOW_WORK=$(FLOW_PROJECT)/build/athaba
   VERILOG_FILES="$$(echo $(FLOW_PROJECT)/build/final/rtl/*.sv)" \
   RTL_FILES="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('design_final.json'))['files']))")" \
   RESET_X_BUILD=build/reset_x_final SCAN_SHIFT_BUILD=build/scan_shift_final \
-  SCAN_PORTS_BUILD=build/scan_ports_final TREE_REREAD_SDC=1
+  SCAN_PORTS_BUILD=build/scan_ports_final TREE_REREAD_SDC=1 \
+  FLOORPLAN_REVISION=final TREE_SCAN_PORTS=1 \
+  ECO_SETUP_TARGET=5 ECO_HOLD_TARGET=2 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=4
 
 final-flow: final-rtl final-tb
 	$(FINAL_MAKE) views
@@ -113,7 +118,7 @@ signoff-run:
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS)
 
 check-floorplan-final:
-	openroad -exit -no_splash -python flow/check_floorplan.py $(FINAL_ODB)
+	openroad -exit -no_splash -python flow/check_floorplan.py --revision $(FLOORPLAN_REVISION) $(FINAL_ODB)
 
 check-slvt-final:
 	openroad -python -exit flow/check_slvt.py $(FINAL_ODB)

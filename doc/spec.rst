@@ -950,6 +950,51 @@ SRAM inputs                            hold   macro clocks 60 to 83 ps early at 
 The held counts and the shares that the victim loop reads sit beside the slot
 table in the central band, to keep the loop's wire short.
 
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage repairs the routed block with the sign-off parasitics. It first
+moves the cells of the worst setup path at SS to their SLVT twins, one path
+at a time, and takes back any swap that brings hold at FF below its floor.
+The swaps stop when setup reaches the setup margin or when no cell of the
+worst path can move any more. The resizer runs only where the swaps leave
+setup or hold in either mode below its target, or a slew or capacitance
+limit broken. It sizes cells for setup up to the setup margin, adds hold
+buffers up to the hold margin, and its cells are then placed and routed.
+
+The final revision's targets are +5 ps of setup at SS and +2 ps of hold at
+FF in both modes, where release 1.0 left +0.3 ps and +3.5 ps. The margins
+of the repair exceed the targets by two allowances.
+
+* The stage times the routed block on the parasitics that sign-off extracted
+  before the repair. After swaps alone the two agree within 0.1 ps (runs
+  route-6 to route-10), because no wire changes. New cells are timed without
+  their wires, and their nets and the nets around them are routed again.
+  Repaired with new wires to margins of 10 and 5 ps, route-2 and route-4
+  signed off at +11.5 and +12.1 ps of setup and +5.5 and +6.2 ps of hold,
+  but route-4's first round, whose clone was timed without its wires, signed
+  off 71 ps below its own figure. Clones and buffers are therefore kept out
+  of the setup repair.
+* The repairs act on each other. A swap or a larger cell speeds up a path and
+  takes its hold slack (on route-6, swaps on the 50 worst paths took hold
+  from +1.1 to -4.6 ps in func and to -31.1 ps with the shift paths). A hold
+  buffer loads its driver and delays paths that share it, and the resizer
+  keeps setup only to its margin when it adds one.
+
+=====================================  ============  ============
+Item                                   Setup, SS     Hold, FF
+=====================================  ============  ============
+target after the ECO stage             +5 ps         +2 ps
+allowance for the spread and the       5 ps          2 ps
+mutual effect of the repairs
+margin of the repair                   10 ps         4 ps
+=====================================  ============  ============
+
+The swaps may take hold down to the target, because a swap changes no wire
+and sign-off reads it as the stage does. The base revision keeps the stage
+that it was signed off with: margins of 10 and 5 ps, with targets of 0, so
+that it repairs with new wires only on a miss.
+
 Area and floorplan
 ------------------
 
@@ -1014,6 +1059,32 @@ core area        26,129 um2, 20,511 um2 beside macros
 aspect           1.601
 utilization      52.0% at the route-1 cell area
 ===============  ====================================
+
+The routed base revision must stay within 1 point of 52%, and the routed
+final revision must not exceed 56%. The tolerance covers the two parts of the
+cell area that the derivation could not fix. The taps were counted on
+route-1's outline, and the frozen outline holds more of them. The repair
+after the clock tree follows the timing of each run rather than the RTL, and
+it has grown since route-1 by the hold repair of the scan shift paths and by
+the balance of the port registers. The routed runs of the base revision on
+the frozen outline (route-2 to route-10) hold 10,829 to 10,866 um2.
+
+=========================================  ===============  ==========
+Part                                       Area             Points
+=========================================  ===============  ==========
+taps, 4,260 on the frozen outline          +8 um2           +0.04
+against the 3,964 counted above
+repair added since route-1, route-2        +161 to +198     +0.8 to
+to route-10                                um2              +1.0
+tolerance                                  205 um2          1.0
+=========================================  ===============  ==========
+
+A placed block has neither the tree nor its repair, which add about 1,100
+um2 (5.4 points) to the base revision: 520 um2 of clock buffers, 472 um2 of
+hold buffers and about 100 um2 of slew buffers on the scan enable (release
+1.0). At placement only the upper bound is therefore checked. The floorplan
+script (`flow/check_floorplan.py --revision base` or `final`) applies these
+figures, and keeps a ceiling of 65% for both revisions.
 
 Before the freeze, the trial die was sized from the placement at `SLOTS` =
 32 (about 9,900 um2 at 52%) and widened once to 126.36 x 202.23 um, on which

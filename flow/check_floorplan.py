@@ -9,6 +9,15 @@ import odb
 # scan, the clock tree and timing repair, and the outline has to grow.
 UTILIZATION_CEILING = 0.65
 
+# planned utilization of the routed block, by revision
+# The base revision is held to the 52% that the outline was frozen for, within the tolerance
+# for taps and repair, and the final revision to 56% at most. A placed block has no tree or
+# repair yet, so only the upper bound applies to it.
+PLANNED_UTILIZATION = {
+    "base": (0.51, 0.53, "52% within 1 point"),
+    "final": (0.0, 0.56, "at most 56%"),
+}
+
 MIN_ROW_BESIDE_MACRO = 14.0
 ASPECT_RATIO = 1.6
 SCAN_CHAINS = 8
@@ -123,7 +132,12 @@ def check_outline(report, block, settings):
         report.result(f"settings {name}", same, f"database {actual}, settings {expected}")
 
 
-def check_utilization(report, block):
+def is_routed(block):
+    return any(net.getWire() is not None for net in block.getNets()
+               if net.getSigType() not in ("POWER", "GROUND"))
+
+
+def check_utilization(report, block, revision):
     core = block.getCoreArea()
     macro_area = 0
     cell_area = 0
@@ -143,6 +157,16 @@ def check_utilization(report, block):
                   f"{100 * utilization:.1f}% ({cells} cells, {cell_area / scale:.0f} um2 "
                   f"over {area(core) / scale:.0f} um2 core less {macro_area / scale:.0f} um2 "
                   f"of macros), ceiling {100 * UTILIZATION_CEILING:.0f}%")
+
+    low, high, plan = PLANNED_UTILIZATION[revision]
+    if is_routed(block):
+        report.result("utilization plan", low <= utilization <= high,
+                      f"{100 * utilization:.1f}% routed, {revision} revision planned {plan} "
+                      f"({100 * low:.0f}% to {100 * high:.0f}%)")
+    else:
+        report.result("utilization plan", utilization <= high,
+                      f"{100 * utilization:.1f}% placed, {revision} revision planned {plan} once "
+                      f"routed, so at most {100 * high:.0f}% before the tree and repair")
 
 
 def check_macros(report, block, settings):
@@ -472,6 +496,8 @@ def damage(block):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
+    parser.add_argument("--revision", choices=sorted(PLANNED_UTILIZATION), required=True,
+                        help="the revision whose planned utilization applies")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                            "floorplan.mk"))
     parser.add_argument("--damage", action="store_true",
@@ -494,7 +520,7 @@ def main():
         macros = {}
         steps = [
             ("outline", lambda: check_outline(report, block, settings)),
-            ("utilization", lambda: check_utilization(report, block)),
+            ("utilization", lambda: check_utilization(report, block, args.revision)),
             ("macros", lambda: macros.update(check_macros(report, block, settings))),
             ("keep-outs", lambda: check_keepouts(report, block, settings, macros)),
             ("pin sides", lambda: check_pins(report, block)),

@@ -3,9 +3,17 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/athabasca/$(ECO_VARIANT)
 ECO_PARASITICS ?= $(FLOW_PROJECT)/build/signoff/eco-parasitics
 
 # sources and margins
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
 ECO_SETTINGS = ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics \
-  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10
-ECO_ORFS = $(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(ECO_SETTINGS)
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10
+
+# targets
+# Only the final revision sets the slack that its ECO stage must leave (ECO_SETUP_TARGET and
+# ECO_HOLD_TARGET, in ps), so the base revision runs the stage it was signed off with.
+ECO_TARGETS = $(if $(ECO_SETUP_TARGET),ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+ECO_ORFS = $(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(ECO_SETTINGS) $(ECO_TARGETS)
 
 # A parasitics-only run also fails on pending rows that nothing under them fails, so its verdict
 # is not used. The ECO goes on only when this run's own SS and FF items passed, and the report of
@@ -28,4 +36,4 @@ eco: route-final
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
 	  $(ECO_ORFS) do-6_report && \
 	  $(ECO_ORFS) do-gds && \
-	  $(call clock_report_commands,$(ECO_VARIANT),6_final),../$(ECO_VARIANT)/6_final.gds)
+	  $(call clock_report_commands,$(ECO_VARIANT),6_final),../$(ECO_VARIANT)/6_final.gds,$(ECO_TARGETS))

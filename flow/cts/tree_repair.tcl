@@ -81,6 +81,14 @@ proc nearest_tap {taps x y micron target} {
 # what routing and the other corners add.
 set port_window 25
 set port_patterns {db_* dsp_* pipe_* axi_*}
+
+# Sign-off also counts the registers at the scan ports of core_clk, the first flop of chains 1
+# to 7 and the last flop of every chain, and on route-8 one of them was its worst port register
+# (54.4 ps at SS). The final revision balances them too. The base revision does not, so that
+# it rebuilds the tree stage it was signed off with.
+if {[info exists ::env(TREE_SCAN_PORTS)] && $::env(TREE_SCAN_PORTS) == 1} {
+  lappend port_patterns scan_in* scan_out*
+}
 set port_cells {}
 foreach pin [get_fanout -from [get_ports $port_patterns -filter "direction == input"] -endpoints_only -flat] {
   lappend port_cells [get_full_name [get_cells -of_objects $pin]]

@@ -52,41 +52,83 @@ proc snapshot {} {
   return [list $cells $nets]
 }
 
-# Removes the wires of every net on the cells within a row and 1 um of inst, inst included,
-# from the cells binned by x in ::neighbours, and gives the number of wires removed.
-proc rip_around {block inst row_height micron} {
-  set box [$inst getBBox]
-  set x_low [expr {[$box xMin] - $micron}]
-  set x_high [expr {[$box xMax] + $micron}]
-  set y_low [expr {[$box yMin] - $row_height}]
-  set y_high [expr {[$box yMax] + $row_height}]
-  set ripped 0
-  for {set x [expr {$x_low / $::neighbour_bin}]} {$x <= $x_high / $::neighbour_bin} {incr x} {
-    if {![dict exists $::neighbours $x]} {
+# Gives the routed nets whose wire runs on one of their pin shapes across the edge of a square
+# of seven global-route cells from the die origin.
+proc nets_cut_at_pins {block} {
+  set grid_x [[$block getGCellGrid] getGridX]
+  set square [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    foreach other [dict get $::neighbours $x] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
-          || [$other_box yMax] <= $y_low || [$other_box yMin] >= $y_high} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-          continue
+    set segments {}
+    set previous {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        set layer [[$decoder getLayer] getName]
+        if {$previous ne {}} {
+          lassign $previous x_before y_before layer_before
+          if {$layer_before eq $layer || $layer_before eq "via"} {
+            lappend segments [list $layer [expr {min($x, $x_before)}] [expr {min($y, $y_before)}] \
+              [expr {max($x, $x_before)}] [expr {max($y, $y_before)}]]
+          }
         }
-        odb::dbWire_destroy [$net getWire]
-        incr ripped
+        set previous [list $x $y $layer]
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        if {$previous ne {}} {
+          lset previous 2 via
+        }
+      } else {
+        set previous {}
+      }
+    }
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry pin_layer shape
+        set pin_layer [$pin_layer getName]
+        foreach segment $segments {
+          lassign $segment layer x_low y_low x_high y_high
+          if {$layer ne $pin_layer} {
+            continue
+          }
+          set x_low [expr {max($x_low, [$shape xMin])}]
+          set x_high [expr {min($x_high, [$shape xMax])}]
+          set y_low [expr {max($y_low, [$shape yMin])}]
+          set y_high [expr {min($y_high, [$shape yMax])}]
+          if {$x_low > $x_high || $y_low > $y_high} {
+            continue
+          }
+          set x_edge [expr {(($x_low + $square - 1) / $square) * $square}]
+          set y_edge [expr {(($y_low + $square - 1) / $square) * $square}]
+          if {$x_edge <= $x_high || $y_edge <= $y_high} {
+            dict set found [$net getName] [$iterm getName]
+          }
+        }
       }
     }
   }
-  return $ripped
+  return $found
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
+
+# targets
+# The slack that the stage must leave, setup at SS and hold at FF in both modes. Below it the
+# resizer runs with the margins above, and a swap may not take hold below it. Without targets
+# (the base revision) both are 0.
+set setup_target 0.0
+set hold_target 0.0
+if {[info exists ::env(ECO_SETUP_TARGET)]} {
+  set setup_target [expr {$::env(ECO_SETUP_TARGET) * 1e-12}]
+  set hold_target [expr {$::env(ECO_HOLD_TARGET) * 1e-12}]
+  puts $report [format "targets: setup %.1f ps, hold %.1f ps" $::env(ECO_SETUP_TARGET) $::env(ECO_HOLD_TARGET)]
+}
 
 # hold in both modes
 # Scan shift times apb_pclk against core_clk in phase, while func declares their crossings
@@ -114,7 +156,7 @@ proc func_view {} {
 # every repair that needed new wires stopped the router (DRT-1231 at pins of untouched cells).
 set swapped 0
 set kept {}
-set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+set hold_floor [expr {min($hold_target, [sta::worst_slack_cmd min])}]
 for {set pass 0} {$pass < 60 && [sta::worst_slack_cmd max] < $setup_margin} {incr pass} {
   set pass_swapped 0
   set path_end [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0]
@@ -173,7 +215,8 @@ func_view
 # Slew, capacitance and any setup or hold miss that the swaps leave go to the resizer, whose
 # cells are placed, routed and filled around as below.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set route_repair [expr {$electrical > 0 || $hold_worst < 0 || [sta::worst_slack_cmd max] < 0}]
+set route_repair [expr {$electrical > 0 || $hold_worst < $hold_target
+                        || [sta::worst_slack_cmd max] < $setup_target}]
 puts $report "slew and capacitance violations: $electrical, repair with new wires: $route_repair"
 set block [ord::get_db_block]
 if {$route_repair} {
@@ -186,15 +229,28 @@ if {$route_repair} {
 
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
-  # Only sizes, threshold voltages and pin swaps are used. A buffer or a clone makes a net that
-  # has no extracted parasitics, and on route-4 a clone timed that way came out 70 ps slower
-  # once routed.
+  # Only sizes and threshold voltages are used. A buffer or a clone makes a net that has no
+  # extracted parasitics, and on route-4 a clone timed that way came out 70 ps slower once
+  # routed. A pin swap leaves each net with the parasitics extracted for the other pin, and on
+  # the final revision of release 1.0 swaps timed at +5.8 ps read -6.5 ps once routed.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -verbose
+    -skip_buffer_removal -skip_pin_swap -verbose
   hold_view
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   func_view
   report_slack $report repaired
+
+  # A repair that misses a target stops the stage here, ahead of the router.
+  if {[info exists ::env(ECO_SETUP_TARGET)]} {
+    hold_view
+    report_slack $report "hold view"
+    set hold_worst [sta::worst_slack_cmd min]
+    func_view
+    if {[sta::worst_slack_cmd max] < $setup_target || $hold_worst < $hold_target} {
+      close $report
+      error "eco: the repair leaves setup or hold below its target"
+    }
+  }
 
 
   # placement of new and resized cells
@@ -250,29 +306,24 @@ if {$route_repair} {
   }
   puts $report "routed nets with wires removed: $rerouted"
 
-  # nets of the neighbours
-  # A pin beside a new or resized cell can lose every access point to the wires that are
-  # already there, and the router then stops (DRT-1231 on route-6, at a scan-enable pin of
-  # an untouched flop). The nets of every cell within a row and 1 um of a changed one are
-  # routed again too.
-  set micron [$block getDbUnitsPerMicron]
-  set ::neighbour_bin [expr {5 * $micron}]
-  set ::neighbours {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $::neighbour_bin}]} {$x <= [$box xMax] / $::neighbour_bin} {incr x} {
-      dict lappend ::neighbours $x $inst
+  # wires cut at a pin
+  # On a routed block the router's first pass takes up every net in squares of seven
+  # global-route cells, the squares of the main route's first pass, and in each square it needs
+  # an access point of every pin that the net's wire touches there. Where the main route ran
+  # onto a pin's M2 shape across the edge of a square, the pin has no access point on the
+  # wire's side and the router stops with DRT-1231, even with nothing changed (the scan enables
+  # of slot_valid[7] and of the restore port's spare_valid in the final revision). Those wires
+  # are removed, and their nets are routed again from their guides.
+  set cut 0
+  dict for {name pin} [nets_cut_at_pins $block] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cut
+      puts $report "wire cut at $pin removed"
     }
   }
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set ripped 0
-  foreach name [dict keys $changed_cells] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      incr ripped [rip_around $block $inst $row_height $micron]
-    }
-  }
-  puts $report "neighbour nets with wires removed: $ripped"
+  puts $report "nets with a wire cut at a pin: $cut"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
   # row fill before routing
@@ -289,48 +340,8 @@ if {$route_repair} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args OR_SEED -or_seed 1
   append_env_var route_args OR_K -or_k 1
-  # A pin that has no access point stops the router (DRT-1231). On route-8's final revision
-  # that was the scan-enable pin of an untouched flop beside the neighbours ripped above. The
-  # pin is read from the router's messages, the wires of every net on its cell and on the
-  # cells beside it are removed, and the router runs again, up to eight times. Only then is
-  # every signal wire removed and the whole block routed again on the global routes; on
-  # route-8 that stalled at 936 violations.
-  set attempt 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-                         -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args} message]
-    set messages [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    incr attempt
-    set pin ""
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $messages -> pin
-    puts $report "detailed routing stopped ($message) at pin [expr {$pin eq {} ? {unknown} : $pin}]"
-    flush $report
-    if {$pin eq "" || $attempt > 8} {
-      puts $report "every signal wire removed"
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args
-      break
-    }
-    # The router gives the database's name, whose brackets may or may not be escaped.
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set cell [$block findInst $name]
-    if {$cell eq "NULL"} {
-      set cell [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$cell eq "NULL"} {
-      error "eco: no cell for pin $pin"
-    }
-    puts $report "wires removed at $pin and its neighbours: [rip_around $block $cell $row_height $micron]"
-  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$route_args
   if {![design_is_routed]} {
     error "eco: nets left unrouted"
   }
