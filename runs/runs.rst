@@ -10,23 +10,26 @@ on it counts every standard cell but fill and decap (route-1 would read
 55.4% that way). Each run that decided something has a record of its own
 below.
 
-========  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
-Run       Outline (um)      Stage      WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC markers  Instances  Util.
-========  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
-trial-0   116.64 x 186.84   placement  -199      -104,344  n/a         n/a       n/a          69,920     74% [1]_
-trial-1   126.36 x 202.23   placement  +38.7     0         -14.9       0         n/a          70,153     48.1%
-trial-2   126.36 x 202.23   placement  -44.6     -51.9     -15.0       0         n/a          72,799     50.3%
-route-1   126.36 x 202.23   GDS        -23.3     -406      -2.9        0         0            164,270    54.8% [2]_
-route-2   129.492 x 207.36  GDS        -4.2      -8.4      -12.0 [3]_  0         0            168,932    52.8% [2]_
-route-3   129.492 x 207.36  final      -23.0     -27.2     +2.1        0         0            n/a        n/a [4]_
-route-4   129.492 x 207.36  GDS, ECO   +12.1     0         +6.2        0         0            169,925    53.0% [2]_
-route-6   129.492 x 207.36  GDS, ECO   +11.6     0         +0.6 [7]_   0         0            n/a        53.0% [2]_
-route-7   129.492 x 207.36  tree       n/a       n/a       n/a         n/a       n/a          n/a        n/a [5]_
-final-1   129.492 x 207.36  placement  n/a       n/a       n/a         n/a       n/a          91,888     58.2% [6]_
-route-8   129.492 x 207.36  GDS, ECO   +17.2     0         +0.8 [8]_   0         0            n/a        52.9% [2]_
-route-9   129.492 x 207.36  GDS, ECO   +0.3      0         +3.5 [9]_   0         0            95,301     n/a [9]_
-route-10  129.492 x 207.36  GDS, ECO   +0.3      0         +3.5 [10]_  0         0            95,301     63.9% [2]_
-========  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
+=========  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
+Run        Outline (um)      Stage      WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC markers  Instances  Util.
+=========  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
+trial-0    116.64 x 186.84   placement  -199      -104,344  n/a         n/a       n/a          69,920     74% [1]_
+trial-1    126.36 x 202.23   placement  +38.7     0         -14.9       0         n/a          70,153     48.1%
+trial-2    126.36 x 202.23   placement  -44.6     -51.9     -15.0       0         n/a          72,799     50.3%
+route-1    126.36 x 202.23   GDS        -23.3     -406      -2.9        0         0            164,270    54.8% [2]_
+route-2    129.492 x 207.36  GDS        -4.2      -8.4      -12.0 [3]_  0         0            168,932    52.8% [2]_
+route-3    129.492 x 207.36  final      -23.0     -27.2     +2.1        0         0            n/a        n/a [4]_
+route-4    129.492 x 207.36  GDS, ECO   +12.1     0         +6.2        0         0            169,925    53.0% [2]_
+route-6    129.492 x 207.36  GDS, ECO   +11.6     0         +0.6 [7]_   0         0            n/a        53.0% [2]_
+route-7    129.492 x 207.36  tree       n/a       n/a       n/a         n/a       n/a          n/a        n/a [5]_
+final-1    129.492 x 207.36  placement  n/a       n/a       n/a         n/a       n/a          91,888     58.2% [6]_
+route-8    129.492 x 207.36  GDS, ECO   +17.2     0         +0.8 [8]_   0         0            n/a        52.9% [2]_
+route-9    129.492 x 207.36  GDS, ECO   +0.3      0         +3.5 [9]_   0         0            95,301     n/a [9]_
+route-10   129.492 x 207.36  GDS, ECO   +0.3      0         +3.5 [10]_  0         0            95,301     63.9% [2]_
+route-10b  129.492 x 207.36  GDS, ECO   +0.3      0         +3.5 [10]_  0         0            95,301     63.9% [2]_
+final-2    129.492 x 207.36  placement  -66.1     -4,350    n/a         n/a       n/a          82,148     53.3% [11]_
+route-11   129.492 x 207.36  GDS, ECO   +14.7     0         +4.1 [11]_  n/a       0            89,665     58.7% [2]_
+=========  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
 
 .. [2] Sign-off figures, with parasitics extracted from the layout.
    Instances include fill cells.
@@ -57,6 +60,10 @@ route-10  129.492 x 207.36  GDS, ECO   +0.3      0         +3.5 [10]_  0        
    with every recorded figure equal to route-9's; `SIGNOFF PASS` for both
    revisions, also with `--release`. Utilization from `flow/check_floorplan.py`
    on the signed database; placed cells without fill.
+.. [11] Final revision only, with the redesigned lending logic. Setup and
+   hold from the ECO stage's report on sign-off parasitics; final-2 at
+   placement with ideal clocks, TNS in ps. Instances are
+   `flow/check_floorplan.py`'s cell counts.
 .. [1] As the flow reports it, macros included, on the first RTL drop at
    SLOTS = 32. The placer raised its target density from 0.62 to 0.77.
 
@@ -80,6 +87,11 @@ Records
 * `route-9.rst`: the clean run in which the final revision's tree stage
   reads the constraints again after the port balance; `SIGNOFF PASS` for
   both revisions; the ECO stage's router experiments on route-8's database.
+* `route-10b.rst`: release 1.0 built again on a new machine, with the same
+  figures.
+* `route-11.rst`: the final revision with the first area design of the
+  lending logic, and the ECO stage routing 57 new cells clean.
+* `final-2.rst`: the second area design, placed.
 * `route-10.rst`: release 1.0, the clean run of commit b5c34b5 with both
   revisions' `--release` runs.
 * `lending-area.rst`: area-1, the final revision's area by unit and by

@@ -13,19 +13,26 @@ adds work-conserving share lending.
 
 <img src="runs/route-10.png" width="240" alt="routed athabasca, final revision, route-10">
 
-Both revisions are signed off, and this is release 1.0, built from commit
-b5c34b5. One `make signoff` in a clean checkout of that commit (run
-route-10) built both revisions to GDS, with their ECO stages and their
-views, and its sign-off steps gave `SIGNOFF PASS athabasca` and `SIGNOFF
-PASS athabasca_final`. The project's own checks of `make signoff` passed
-for both revisions: 6 of 6 for the base revision, and 8 of 8 for the final
-revision with the frozen-layout script and its two damage cases. `signoff
-run --release` on the same databases gave `SIGNOFF PASS` for both
-revisions, with nothing open. The clean run before it, route-9 at commit
-4943046, gave the same figures; its recorded rows are those of
-`runs/signoff.csv`. The block is flat, so its flat timing is the block
-level's own timing. The table gives each target of the requirements
-against the measured figure.
+Release 1.0, built from commit b5c34b5, signs off both revisions. One `make
+signoff` in a clean checkout of that commit (run route-10) built both
+revisions to GDS, with their ECO stages and their views, and its sign-off
+steps gave `SIGNOFF PASS athabasca` and `SIGNOFF PASS athabasca_final`. The
+project's own checks of `make signoff` passed for both revisions: 6 of 6 for
+the base revision, and 8 of 8 for the final revision with the frozen-layout
+script and its two damage cases. `signoff run --release` on the same
+databases gave `SIGNOFF PASS` for both revisions, with nothing open. The
+clean run before it, route-9 at commit 4943046, gave the same figures; its
+recorded rows are those of `runs/signoff.csv`. A clean `make signoff` of
+release 1.0 on a new machine (run route-10b) gave `SIGNOFF PASS` for both
+revisions again.
+
+Since release 1.0 the final revision's lending logic has been redesigned for
+area (section Final revision). That final revision is not signed off, and
+release 1.1 has not been made: the routed utilization of 56% is not reached
+(58.7% in run route-11), and no clean `make signoff` of the redesign has run.
+The base revision, its RTL and its scripts are as released. The block is
+flat, so its flat timing is the block level's own timing. The table gives
+each target of the requirements against release 1.0's figures.
 
 | Target | Required | Base revision, route-10 | Final revision, route-10 |
 |---|---|---|---|
@@ -108,10 +115,55 @@ lending model takes the new period at once while the running tick ends on
 the old one, so its stale and quiet judgements can come up to one old tick
 early. The sweeps wait 4,096 cycles to stay clear of this.
 
-The lending logic came out at about 23% of the base revision's cell area at
-placement, against about 8% in the requirements, mostly in the per-VF lend
-counters and allowance arithmetic, and the routed final revision stands at
-63.9% utilization (`flow/check_floorplan.py`), above the 56% expected.
+The table above and the paragraphs below describe release 1.0's final
+revision. In it the lending logic came out at 23.0% of the base revision's
+cell area at synthesis, against about 8% in the requirements, mostly in the
+allowance arithmetic (7.7%), the stale counts (3.8%) and the counters (3.4%)
+(run record area-1), and the routed final revision stood at 63.9%
+utilization against 56%.
+
+### Area redesign after release 1.0
+
+The lending logic has since been redesigned for area, with the victim loop
+unchanged. The slots in use, the lender and wanting flags, the pool and the
+weight are formed for one VF per cycle in turn, the allowance is set straight
+to its target by one multiplier and a two-stage divider in the same turn, and
+each counter kind has one incrementer. A TICK write now clears the stale
+flags. The visible timing changed (LEND_STATE and LEND_POOL follow within 50
+cycles, and an allowance jumps to its target), so the specification, the
+interface document and the reference model were revised and the change had
+its own design review (cases R3-1 to R3-9). Icarus Verilog elaborates the new
+source, so the final revision's reset check runs on it again. The table
+compares release 1.0's final revision with the redesign.
+
+| Item | Release 1.0 (route-10) | Redesign (route-11, `make final-flow`) |
+|---|---|---|
+| lending share of the base cell area, hierarchy kept | 23.0% | 13.1% (lend_table 2,059.5 to 1,115.9 um2) |
+| cells, flat synthesis | 86,896 | 79,616 |
+| cells placed, utilization at placement | 91,888, 58.2% | 81,931, 53.0% |
+| cells routed after the ECO, utilization | 99,561, 63.9% | 89,665, 58.7% |
+| setup at SS before and after the ECO stage | -15.6, +0.3 ps | -0.2, +14.7 ps (sign-off +14.6 ps) |
+| hold at FF before and after the ECO stage | +3.5, +3.5 ps | -8.2, +4.1 ps (sign-off +4.0 ps, both modes) |
+| cells to SLVT, SLVT share | 37, 2.97% | 66, 2.60% |
+| power at TT, static IR drop VDD | 75.8 mW, 1.83% | 75.5 mW, 1.82% |
+| bench, coverage, mutants | 16 of 16; 100%, 99.7%; 96.7%, 95% | 16 of 16; 100%, 99.1%; 96.7%, 95% (commit 742786b) |
+
+Utilization is `flow/check_floorplan.py`'s, and the route-11 figures are
+those of that run's ECO report and of a partial sign-off run on its
+database (run record route-11); route-11's netlist predates the TICK rule.
+The bench, coverage and mutant figures of the redesign come from `signoff
+run signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`
+at commit 742786b.
+
+A second design (run record final-2) put the counters behind clock gates,
+took the waiting terms from the queue pick and narrowed the divider. It
+saved 171 um2 with the hierarchy kept, but the flow's flat synthesis, which
+maps for delay, scattered by about 130 um2 between designs, and it placed at
+53.3%. The routed revision lands at 56% only from about 50.5% at placement,
+which needs about 500 um2 less logic than either design, while the registers
+that the specification requires and the loop terms hold about 400 um2. The
+target stands open in `tb/pending` (`check-floorplan-final:utilization-plan`)
+with 58.7%, and a third design has not been tried.
 
 Route-8 left the final revision with -24.9 ps of hold at FF at the AXI4
 read-data inputs, where its own flow had seen +4.3 ps: the tree stage chose
@@ -134,7 +186,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs two lists side
 by side, the simulations (`make function`, `make model-reference`, `make
 check-reset-x`) and the flow steps, each counted in a line of its own, and
 its last line says whether both passed. From an empty build folder and an
-empty HOME it took 21 minutes on this machine (`.ci/run` at commit 68ae22d).
+empty HOME it took 23 minutes (`.ci/run` at commit 22d0957, both lists passed).
 The steps are:
 
 - `make function`: the lock, design, bench, coverage and mutant checks of
@@ -190,9 +242,9 @@ folder).
 
 Only `SIGNOFF PASS` from `signoff run signoff/athabasca.toml` signs the base
 revision off, and only `SIGNOFF PASS` from `signoff run
-signoff/athabasca_final.toml` the final revision. Open items stand in `signoff/pending` with their figures. The sign-off
-command reads a single list of open items, so the bench's misses stand there
-too.
+signoff/athabasca_final.toml` the final revision. Open items stand in `tb/pending`, the bench's
+list, with their figures, because the sign-off command reads a single list
+of open items.
 
 The project's own checks, each seen to fail once on a bad input:
 
@@ -261,20 +313,22 @@ Misses, limits and weaknesses that stand open:
   macro figures are therefore an upper bound. This is how the locked limit
   is read by the tool, not a fault of the design, and nothing is changed for
   it.
-- The final revision's lending logic is about 23% of the base revision's
-  cell area at placement, against about 8% expected, and the routed final
-  revision stands at 63.9% utilization against about 56% (section
-  Final revision).
-- The final revision's setup slack at SS is +0.3 ps after the ECO stage
-  (route-10), which leaves no margin.
-- The ECO stage's repair with new wires does not route clean. On route-8's
-  final database the router stops with DRT-1231 at the scan-enable pin of
-  `u_scheduler.u_slot_table.slot_valid[7]` even with no change made; with
-  the retry that removes the wires at that cell and its neighbours it gets
-  past that error, but with route-8's 131 new hold cells it stalls at 936
-  violations (121 without removing the neighbours' wires). Route-9 and
-  route-10 needed no new wire, but a run whose ECO stage needs one would
-  stop there (run record route-9).
+- The final revision's routed utilization is 58.7% after the area redesign
+  (route-11) against at most 56%, and release 1.0's is 63.9% (section Area
+  redesign after release 1.0). Two designs were tried, a third was not.
+- The redesigned final revision is not signed off: route-11 ran a partial
+  sign-off (no drc, lvs, gate-level, equivalence, crossings or scan checks),
+  and no clean `make signoff` of the redesign has run, so release 1.1 has not
+  been made. Release 1.0's final revision had +0.3 ps of setup at SS after
+  its ECO stage.
+- The ECO stage's repair with new wires used to stop with DRT-1231 at pins
+  of untouched cells. It now removes the wires that the main route ran onto
+  a pin shape across the edge of a seven-gcell square; route-11's ECO then
+  routed 57 new or resized cells with 0 router violations, where the former
+  script had stopped with DRT-1231 on the same database. Sign-off's drc
+  check has not been run on that database.
+- The final tree stage now balances the scan-port registers as well; the
+  base revision keeps its tree stage as signed.
 - The final revision's tree stage reads the constraints again after the
   port balance (`TREE_REREAD_SDC=1`); the base revision does not, so that it
   keeps the tree stage it was signed off with. Its reference register for
