@@ -81,8 +81,11 @@ lock,design,placement,routing,parasitics,slack,clocks,electrical,power,ir`
 on the routed database gave `SIGNOFF PARTIAL` with all ten checks passed:
 setup +14.6 ps at SS and hold +4.0 ps at FF in func and in shift, routing 5
 of 5 items, clocks 16 of 16, static IR drop 1.82% on VDD (11.5 mV) and 1.76%
-on VSS, power 75.5 mW (release 1.0's final revision: 75.8 mW).
+on VSS, power 75.5 mW (release 1.0's final revision: 75.8 mW). A separate
+`signoff run signoff/athabasca_final.toml --only drc` on the same database
+passed (3 of 3 items; the deck ran on 55 of the die's 273 windows, as in
+every run).
 
-Not run on this database: the drc and lvs checks, the bench and gate-level
+Not run on this database: the lvs check, the bench and gate-level
 runs on its netlist, equivalence, crossings, the scan checks, the views and
 `--release`. It is a trial of the area design, not a sign-off.

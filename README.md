@@ -317,7 +317,7 @@ Misses, limits and weaknesses that stand open:
   (route-11) against at most 56%, and release 1.0's is 63.9% (section Area
   redesign after release 1.0). Two designs were tried, a third was not.
 - The redesigned final revision is not signed off: route-11 ran a partial
-  sign-off (no drc, lvs, gate-level, equivalence, crossings or scan checks),
+  sign-off (no lvs, gate-level, equivalence, crossings or scan checks),
   and no clean `make signoff` of the redesign has run, so release 1.1 has not
   been made. Release 1.0's final revision had +0.3 ps of setup at SS after
   its ECO stage.
@@ -325,8 +325,8 @@ Misses, limits and weaknesses that stand open:
   of untouched cells. It now removes the wires that the main route ran onto
   a pin shape across the edge of a seven-gcell square; route-11's ECO then
   routed 57 new or resized cells with 0 router violations, where the former
-  script had stopped with DRT-1231 on the same database. Sign-off's drc
-  check has not been run on that database.
+  script had stopped with DRT-1231 on the same database, and sign-off's
+  routing and drc checks passed on the result.
 - The final tree stage now balances the scan-port registers as well; the
   base revision keeps its tree stage as signed.
 - The final revision's tree stage reads the constraints again after the
