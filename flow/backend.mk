@@ -15,7 +15,11 @@ BACKEND_SETTINGS = PROJECT_ROOT=$(FLOW_PROJECT) PROJECT_SDC=flow/sdc/func.sdc \
 # flow/cts/tree_repair.tcl). The base revision keeps the tree stage it was signed off with.
 TREE_REREAD_SDC ?= 0
 BACKEND_SETTINGS += TREE_REREAD_SDC=$(TREE_REREAD_SDC)
-TREE_SETTINGS = $(if $(filter 1,$(TREE_REREAD_SDC)),TREE_REREAD_SDC=1)
+# The final revision's tree stage also balances the scan-port registers (TREE_SCAN_PORTS, see
+# flow/cts/tree_repair.tcl). Both settings enter the stage's hash; the base revision sets neither.
+TREE_SCAN_PORTS ?= 0
+TREE_SETTINGS = $(strip $(if $(filter 1,$(TREE_REREAD_SDC)),TREE_REREAD_SDC=1) \
+  $(if $(filter 1,$(TREE_SCAN_PORTS)),TREE_SCAN_PORTS=1))
 
 # routing
 BACKEND_SETTINGS += PRE_DETAIL_ROUTE_TCL=$(FLOW_PROJECT)/flow/route/fill_rows.tcl
