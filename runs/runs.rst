@@ -29,6 +29,8 @@ route-10   129.492 x 207.36  GDS, ECO   +0.3      0         +3.5 [10]_  0       
 route-10b  129.492 x 207.36  GDS, ECO   +0.3      0         +3.5 [10]_  0         0            95,301     63.9% [2]_
 final-2    129.492 x 207.36  placement  -66.1     -4,350    n/a         n/a       n/a          82,148     53.3% [11]_
 route-11   129.492 x 207.36  GDS, ECO   +14.7     0         +4.1 [11]_  n/a       0            89,665     58.7% [2]_
+final-3    129.492 x 207.36  glob. rt.  +20.0     0         n/a         n/a       n/a          87,513     58.0% [12]_
+route-12   129.492 x 207.36  GDS, ECO   +13.7     0         +4.1 [13]_  0         0            89,571     58.7% [2]_
 =========  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
 
 .. [2] Sign-off figures, with parasitics extracted from the layout.
@@ -64,6 +66,13 @@ route-11   129.492 x 207.36  GDS, ECO   +14.7     0         +4.1 [11]_  n/a     
    hold from the ECO stage's report on sign-off parasitics; final-2 at
    placement with ideal clocks, TNS in ps. Instances are
    `flow/check_floorplan.py`'s cell counts.
+.. [12] The third area design of the lending logic, taken through the tree
+   stage and global route on four threads; setup from the flow's repair at
+   global route. Cells and utilization from `flow/check_floorplan.py`.
+.. [13] Both revisions from one clean `make signoff` of commit 7b4c4ae;
+   the row gives the final revision, `SIGNOFF FAIL` on the port skew of
+   `core_clk` at SS (65.8 ps). The base revision's figures equal
+   route-10's, `SIGNOFF PASS` also with `--release`.
 .. [1] As the flow reports it, macros included, on the first RTL drop at
    SLOTS = 32. The placer raised its target density from 0.62 to 0.77.
 
@@ -92,6 +101,11 @@ Records
 * `route-11.rst`: the final revision with the first area design of the
   lending logic, and the ECO stage routing 57 new cells clean.
 * `final-2.rst`: the second area design, placed.
+* `final-3.rst`: the third area design, taken to global route.
+* `route-12.rst`: the clean run of both revisions with the first area
+  design; the final revision failed on the port skew of `core_clk`.
+* `eco-1.rst`: the ECO stage's setup and hold targets on a copy of release
+  1.0's final revision, and why its setup repair swaps no pins.
 * `route-10.rst`: release 1.0, the clean run of commit b5c34b5 with both
   revisions' `--release` runs.
 * `lending-area.rst`: area-1, the final revision's area by unit and by
