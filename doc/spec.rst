@@ -863,6 +863,19 @@ the register tree. An early head gets delay buffers at its clock input, and
 a late head is moved to an earlier tap, until every port register lies
 within 25 ps of the mean by placement estimates.
 
+A head moves all of its registers together, so registers behind one clock
+gate that spread among themselves stay spread. In the final revision the
+130 AXI4 read-data registers behind the read-data port's main gate spread
+over 58 ps after the tree, and once routed 17 of them arrived 65.8 ps ahead
+of the mean at SS (run route-12). The final revision's ECO stage therefore
+measures every port register on the sign-off parasitics, with the arrival
+that the port budgets use, and moves those more than 45 ps ahead of the mean
+behind one BUFx4f_ASAP7_75t_L for each clock net. The 45 ps leave 10.6 ps of
+the limit for the new buffer's wire and the change of the mean, which the
+stage cannot time before routing. The buffer adds about 18 ps, so a
+register moved from as early as 66 ps ahead lands about 48 ps ahead, and
+none can pass the mean.
+
 Timing budgets
 --------------
 

@@ -11,8 +11,11 @@ ECO_SETTINGS = ECO_SOURCE=$(FLOW_RESULTS) ECO_SPEF_DIR=$(ECO_PARASITICS)/parasit
 # targets
 # Only the final revision sets the slack that its ECO stage must leave (ECO_SETUP_TARGET and
 # ECO_HOLD_TARGET, in ps), so the base revision runs the stage it was signed off with.
-ECO_TARGETS = $(if $(ECO_SETUP_TARGET),ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+# It also sets ECO_PORT_WINDOW (ps), ahead of the mean clock arrival at SS, beyond which a port
+# register of core_clk is moved behind a buffer of its own.
+ECO_TARGETS = $(strip $(if $(ECO_SETUP_TARGET),ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) \
+  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) \
+  $(if $(ECO_PORT_WINDOW),ECO_PORT_WINDOW=$(ECO_PORT_WINDOW)))
 ECO_ORFS = $(BACKEND_ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(ECO_SETTINGS) $(ECO_TARGETS)
 
 # A parasitics-only run also fails on pending rows that nothing under them fails, so its verdict

@@ -13,8 +13,8 @@ which applies to `rtl/` in place of `eco/lending.patch`:
 
    make final-rtl FINAL_PATCH=runs/final-3-lending.patch
 
-It is not the design of the release, because it was finished while the
-release run of the first design was under way, and it was taken only to
+It is not the design of the repository, because it was finished while the
+clean run of the first design (route-12) was under way, and it was taken only to
 global routing, where it stood at 58.0% against 56%.
 
 Where the first design's area was
@@ -114,7 +114,7 @@ on the same day, both with the TICK rule. The second design's are from run
 record final-2, without it. The third design was placed with `make
 check-floorplan` on four threads (79,298 cells, 10,625 um2 of standard
 cells) and taken through the tree stage and global route with `make grt` on
-four threads. The release run placed the first design at 53.0% (81,820
+four threads. The clean run route-12 placed the first design at 53.0% (81,820
 cells, 10,860 um2) and reached global route at 58.7% (89,560 cells,
 12,031 um2) on eight, the same as its routed figure. All figures are from
 `flow/check_floorplan.py --revision final`.

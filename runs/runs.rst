@@ -31,6 +31,7 @@ final-2    129.492 x 207.36  placement  -66.1     -4,350    n/a         n/a     
 route-11   129.492 x 207.36  GDS, ECO   +14.7     0         +4.1 [11]_  n/a       0            89,665     58.7% [2]_
 final-3    129.492 x 207.36  glob. rt.  +20.0     0         n/a         n/a       n/a          87,513     58.0% [12]_
 route-12   129.492 x 207.36  GDS, ECO   +13.7     0         +4.1 [13]_  0         0            89,571     58.7% [2]_
+eco-2      129.492 x 207.36  ECO        +13.7     0         +4.1 [14]_  0         0            n/a        n/a
 =========  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
 
 .. [2] Sign-off figures, with parasitics extracted from the layout.
@@ -73,6 +74,9 @@ route-12   129.492 x 207.36  GDS, ECO   +13.7     0         +4.1 [13]_  0       
    the row gives the final revision, `SIGNOFF FAIL` on the port skew of
    `core_clk` at SS (65.8 ps). The base revision's figures equal
    route-10's, `SIGNOFF PASS` also with `--release`.
+.. [14] Route-12's final revision with its ECO stage run again on a copy of
+   the routed database, moving 17 early port registers behind two buffers;
+   sign-off figures, port skew of `core_clk` 45.4 ps at SS. Not a clean run.
 .. [1] As the flow reports it, macros included, on the first RTL drop at
    SLOTS = 32. The placer raised its target density from 0.62 to 0.77.
 
@@ -104,6 +108,8 @@ Records
 * `final-3.rst`: the third area design, taken to global route.
 * `route-12.rst`: the clean run of both revisions with the first area
   design; the final revision failed on the port skew of `core_clk`.
+* `eco-2.rst`: route-12's ECO stage again with the early port registers
+  moved behind buffers; the clocks check passes at 45.4 ps.
 * `eco-1.rst`: the ECO stage's setup and hold targets on a copy of release
   1.0's final revision, and why its setup repair swaps no pins.
 * `route-10.rst`: release 1.0, the clean run of commit b5c34b5 with both

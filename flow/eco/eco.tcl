@@ -211,12 +211,85 @@ set hold_worst [sta::worst_slack_cmd min]
 report_slack $report "hold view"
 func_view
 
+# early port registers
+# The tree stage balances the port registers of core_clk by placement estimates, but it cannot
+# spread the registers behind one clock gate apart. Once routed, the AXI4 read-data registers
+# behind the read-data port's main gate arrived up to 65.8 ps ahead of the mean at SS against a
+# limit of 55.6 ps (final revision, run route-12). With ECO_PORT_WINDOW (ps) set, the port
+# registers that arrive more than that ahead of the mean are moved, net by net, behind a buffer
+# of their own, which the repair below places and routes.
+proc port_clock_pins {} {
+  set patterns {db_* dsp_* pipe_* axi_* scan_in* scan_out*}
+  set cells {}
+  foreach pin [get_fanout -from [get_ports $patterns -filter "direction == input"] -endpoints_only -flat] {
+    lappend cells [get_full_name [get_cells -of_objects $pin]]
+  }
+  foreach pin [get_fanin -to [get_ports $patterns -filter "direction == output"] -startpoints_only -flat] {
+    if {![get_property $pin is_port]} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set clocked {}
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    dict set clocked [get_full_name $pin] 1
+  }
+  set pins {}
+  foreach name [lsort -unique $cells] {
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_register_clock == 1"] {
+      if {[dict exists $clocked [get_full_name $pin]]} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
+}
+
+# Arrivals at SS in ps, midway between early and late, as the port budgets of the constraints
+# count them. With both corners loaded, the late arrival divided by the derate read about 10 ps
+# late at the earliest port registers.
+proc port_arrivals {} {
+  lassign [::clock_arrival::measure core_clk] clock pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict set arrivals [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $arrivals
+}
+
+proc port_spread {pins} {
+  set arrivals [port_arrivals]
+  set low 1e9
+  set high -1e9
+  foreach name $pins {
+    set arrival [dict get $arrivals $name]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  format "%.1f to %.1f ps against a mean of %.1f ps" $low $high [mean_clock_arrival core_clk slow]
+}
+
+set early_nets {}
+if {[info exists ::env(ECO_PORT_WINDOW)]} {
+  set port_pins [port_clock_pins]
+  set register_mean [mean_clock_arrival core_clk slow]
+  set arrivals [port_arrivals]
+  puts $report "port registers: [llength $port_pins], [port_spread $port_pins]"
+  foreach name $port_pins {
+    if {[dict get $arrivals $name] < $register_mean - $::env(ECO_PORT_WINDOW)} {
+      dict lappend early_nets [[[sta::sta_to_db_pin [get_pins $name]] getNet] getName] $name
+    }
+  }
+  dict for {net pins} $early_nets {
+    puts $report "early port registers on $net: [llength $pins]"
+  }
+}
+
 # repairs that need new wires
 # Slew, capacitance and any setup or hold miss that the swaps leave go to the resizer, whose
 # cells are placed, routed and filled around as below.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set route_repair [expr {$electrical > 0 || $hold_worst < $hold_target
-                        || [sta::worst_slack_cmd max] < $setup_target}]
+                        || [sta::worst_slack_cmd max] < $setup_target || [dict size $early_nets] > 0}]
 puts $report "slew and capacitance violations: $electrical, repair with new wires: $route_repair"
 set block [ord::get_db_block]
 if {$route_repair} {
@@ -226,6 +299,27 @@ if {$route_repair} {
   # The rerouted nets get their global routes with the main flow's layer capacities.
   source $::env(PROJECT_ROOT)/flow/floorplan/global_route.tcl
   global_route -start_incremental
+
+  # a buffer for each net's early port registers, placed among them
+  set micron [$block getDbUnitsPerMicron]
+  set port_buffers 0
+  dict for {net pins} $early_nets {
+    set sum_x 0
+    set sum_y 0
+    foreach name $pins {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins [get_pins $pins] \
+      -location [list [expr {$sum_x / $count / double($micron)}] [expr {$sum_y / $count / double($micron)}]] \
+      -buffer_name port_delay_$port_buffers -net_name port_delay_net_$port_buffers
+    incr port_buffers
+  }
+  if {$port_buffers} {
+    puts $report "port delay buffers: $port_buffers, [port_spread $port_pins]"
+  }
 
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 

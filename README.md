@@ -27,12 +27,20 @@ release 1.0 on a new machine (run route-10b) gave `SIGNOFF PASS` for both
 revisions again.
 
 Since release 1.0 the final revision's lending logic has been redesigned for
-area (section Final revision). That final revision is not signed off, and
-release 1.1 has not been made: the routed utilization of 56% is not reached
-(58.7% in run route-11), and no clean `make signoff` of the redesign has run.
-The base revision, its RTL and its scripts are as released. The block is
-flat, so its flat timing is the block level's own timing. The table gives
-each target of the requirements against release 1.0's figures.
+area (section Final revision), and release 1.1 has not been made. One clean
+`make signoff` of commit 7b4c4ae (run route-12) rebuilt the base revision
+with every figure equal to release 1.0's (`SIGNOFF PASS athabasca`, also
+with `--release`), but the redesigned final revision ended in `SIGNOFF FAIL
+athabasca_final` on the port skew of `core_clk` at SS alone (65.8 ps against
+55.6 ps), and it routes at 58.7% utilization against the 56% planned. Three
+designs of the lending logic were tried, and none reaches 56%. The final
+revision's ECO stage now moves early port registers behind a buffer of their
+own. Run again on route-12's database, it brought the port skew to 45.4 ps,
+and every sign-off check that was run on the result passed (run record
+eco-2), but that stage has not yet run in a clean `make signoff`. The base revision, its RTL and its
+scripts are as released. The block is flat, so its flat timing is the block
+level's own timing. The table gives each target of the requirements against
+release 1.0's figures.
 
 | Target | Required | Base revision, route-10 | Final revision, route-10 |
 |---|---|---|---|
@@ -134,38 +142,48 @@ cycles, and an allowance jumps to its target), so the specification, the
 interface document and the reference model were revised and the change had
 its own design review (cases R3-1 to R3-9). Icarus Verilog elaborates the new
 source, so the final revision's reset check runs on it again. The table
-compares release 1.0's final revision with the redesign.
+compares release 1.0's final revision with the redesign as built by the
+clean run route-12.
 
-| Item | Release 1.0 (route-10) | Redesign (route-11, `make final-flow`) |
+| Item | Release 1.0 (route-10) | Redesign (route-12) |
 |---|---|---|
-| lending share of the base cell area, hierarchy kept | 23.0% | 13.1% (lend_table 2,059.5 to 1,115.9 um2) |
-| cells, flat synthesis | 86,896 | 79,616 |
-| cells placed, utilization at placement | 91,888, 58.2% | 81,931, 53.0% |
-| cells routed after the ECO, utilization | 99,561, 63.9% | 89,665, 58.7% |
-| setup at SS before and after the ECO stage | -15.6, +0.3 ps | -0.2, +14.7 ps (sign-off +14.6 ps) |
-| hold at FF before and after the ECO stage | +3.5, +3.5 ps | -8.2, +4.1 ps (sign-off +4.0 ps, both modes) |
-| cells to SLVT, SLVT share | 37, 2.97% | 66, 2.60% |
-| power at TT, static IR drop VDD | 75.8 mW, 1.83% | 75.5 mW, 1.82% |
-| bench, coverage, mutants | 16 of 16; 100%, 99.7%; 96.7%, 95% | 16 of 16; 100%, 99.1%; 96.7%, 95% (commit 742786b) |
+| lending share of the base cell area, hierarchy kept | 23.0% | 12.8% (lend_table 2,059.5 to 1,115.9 um2) |
+| cells, flat synthesis | 86,896 | 80,305 |
+| cells placed, utilization at placement | 91,888, 58.2% | 81,820, 53.0% |
+| cells routed after the ECO, utilization | 99,561, 63.9% | 89,571, 58.7% |
+| setup at SS before and after the ECO stage | -15.6, +0.3 ps | -0.7, +13.7 ps |
+| hold at FF before and after the ECO stage | +3.5, +3.5 ps | -6.3, +4.1 ps (both modes) |
+| cells to SLVT, SLVT share | 37, 2.97% | 74, 1.78% |
+| port skew of core_clk at SS | 40.0 ps | 65.8 ps, above the 55.6 ps limit |
+| power at TT, static IR drop VDD | 75.8 mW, 1.83% | 75.4 mW, 1.82% |
+| bench, coverage, mutants | 16 of 16; 100%, 99.7%; 96.7%, 95% | 16 of 16; 100%, 99.1%; 96.7%, 95% |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, clocks (port skew) |
 
-Utilization is `flow/check_floorplan.py`'s, and the route-11 figures are
-those of that run's ECO report and of a partial sign-off run on its
-database (run record route-11); route-11's netlist predates the TICK rule.
-The bench, coverage and mutant figures of the redesign come from `signoff
-run signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants`
-at commit 742786b.
+Utilization is `flow/check_floorplan.py`'s. The route-12 figures come from
+the sign-off step of that run and from its ECO report, and the lending share
+from the measurement in run record final-3. An earlier build of the same
+design without the TICK rule (route-11) had passed the clocks check with
+partial sign-off.
 
-A second design (run record final-2) put the counters behind clock gates,
-took the waiting terms from the queue pick and narrowed the divider. It
-saved 171 um2 with the hierarchy kept, but the flow's flat synthesis, which
-maps for delay, scattered by about 130 um2 between designs, and it placed at
-53.3%. The routed revision lands at 56% only from about 50.5% at placement,
-which needs about 500 um2 less logic than either design, while the registers
-that the specification requires and the loop terms hold about 400 um2. The
-target stands open in `tb/pending` (`check-floorplan-final:utilization-plan`)
-with 58.7%, and a third design has not been tried.
+Three designs of the lending logic were tried for the routed 56%. The first
+is the one above. The second (run record final-2) put the counters behind
+clock gates, took the waiting terms from the queue pick and narrowed the
+divider, and placed at 53.3%. The third (run record final-3) puts each VF's
+counts behind one clock gate with a cleared flag in place of the clear,
+gates the per-VF state and allowance registers, sizes every field to its
+range and forms every select by VF on one decode. It matched the first
+design in every cycle over 115 million cycles of random co-simulation,
+passed the final bench, and brought the lending logic to 8.7% of the base
+cell area, close to the requirements' estimate of about 8%. It placed at
+51.8% and stood at 58.0% at global route, the best figure, once the tree
+stage had added its hold buffers. The base revision stands at 52.9%, and the
+56% of the requirements follows from 8% on a base of exactly 52%, so about
+5.9% of the base revision's area would be left for lending. The target stands
+open in `tb/pending` (`check-floorplan-final:utilization-plan`). The third
+design is kept as `runs/final-3-lending.patch` and has not been routed,
+repaired or signed off.
 
-Route-8 left the final revision with -24.9 ps of hold at FF at the AXI4
+Before release 1.0, route-8 left the final revision with -24.9 ps of hold at FF at the AXI4
 read-data inputs, where its own flow had seen +4.3 ps: the tree stage chose
 the register that the port budgets count from before it balanced the port
 registers, and that register came out 77 ps late of the mean. Its tree stage
@@ -298,10 +316,22 @@ Misses, limits and weaknesses that stand open:
   both revisions, and route-8's final revision stopped in its ECO stage.
   Route-9's machine was lost before its release runs ended, so release 1.0
   comes from route-10.
-- The port skew of `core_clk` has 1.2 ps of margin at SS. Its worst register
-  lies behind an APB path, one of 13 that sign-off counts as port registers
-  and the tree script's balance step does not, because the script takes only
-  the doorbell, dispatch, pipe-state and AXI4 ports (run record route-8).
+- The port skew of `core_clk` has 1.2 ps of margin at SS in the base
+  revision. Its worst register is one of 13 scan-port registers (the heads
+  of chains 1 to 6 and the tails of chains 0 to 5 and 7) that sign-off counts
+  as port registers and the base revision's tree stage does not balance
+  (run record route-8). The final revision's tree stage balances them
+  (`TREE_SCAN_PORTS=1`, part of the stage's hash).
+- The redesigned final revision failed sign-off on the port skew of
+  `core_clk` at SS in route-12: 65.8 ps against 55.6 ps, at 17 AXI4
+  read-data registers behind the read-data port's main clock gate, whose
+  130 registers spread over 58 ps among themselves after the tree stage. The
+  tree stage can move a gate but not split it. The final revision's ECO stage
+  now moves the port registers that arrive more than 45 ps ahead of the mean
+  behind a buffer of their own (`ECO_PORT_WINDOW`, run record eco-2). The
+  tree stage's own measure of a register's arrival (the late arrival over
+  the 5% derate, with both corners loaded) reads about 10 ps late at the
+  earliest registers against sign-off's, so its balance is optimistic there.
 - The clock-gate enables of the share table are the worst setup paths
   before the ECO (-27.7 ps in route-8, -27.4 ps in route-6). The ECO stage
   closes them with SLVT cells (42 in route-8), but their cause, the
@@ -314,13 +344,15 @@ Misses, limits and weaknesses that stand open:
   is read by the tool, not a fault of the design, and nothing is changed for
   it.
 - The final revision's routed utilization is 58.7% after the area redesign
-  (route-11) against at most 56%, and release 1.0's is 63.9% (section Area
-  redesign after release 1.0). Two designs were tried, a third was not.
-- The redesigned final revision is not signed off: route-11 ran a partial
-  sign-off (no lvs, gate-level, equivalence, crossings or scan checks),
-  and no clean `make signoff` of the redesign has run, so release 1.1 has not
-  been made. Release 1.0's final revision had +0.3 ps of setup at SS after
-  its ECO stage.
+  (route-12) against at most 56%, and release 1.0's is 63.9% (section Area
+  redesign after release 1.0). Three designs were tried; the best, the third,
+  stood at 58.0% at global route (run record final-3) and is not the design
+  of the repository.
+- The redesigned final revision is not signed off, so release 1.1 has not
+  been made. Its clean run (route-12) failed on the port skew alone; every
+  other check of `signoff run` passed, with +13.7 ps of setup at SS and
+  +4.1 ps of hold at FF in both modes after the ECO stage. Release 1.0's
+  final revision had +0.3 ps of setup at SS after its ECO stage.
 - The ECO stage's repair with new wires used to stop with DRT-1231 at pins
   of untouched cells. It now removes the wires that the main route ran onto
   a pin shape across the edge of a seven-gcell square; route-11's ECO then
