@@ -204,7 +204,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs two lists side
 by side, the simulations (`make function`, `make model-reference`, `make
 check-reset-x`) and the flow steps, each counted in a line of its own, and
 its last line says whether both passed. From an empty build folder and an
-empty HOME it took 23 minutes (`.ci/run` at commit 22d0957, both lists passed).
+empty HOME it took 20 minutes (`.ci/run` at commit 865843e, both lists passed).
 The steps are:
 
 - `make function`: the lock, design, bench, coverage and mutant checks of
