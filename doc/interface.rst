@@ -177,14 +177,15 @@ axi_rlast        in   1      ignored
 ===============  ===  =====  ===============================================
 
 Both channels use ID 0, so responses return in order. The block counts the
-beats of every burst itself. The write address of a burst is offered no later
-than its first write beat, but write beats do not wait for `axi_awready`, so
-memory can see write data before it has taken the address. The read burst of a
-restore is issued as soon as a staging context is free, without waiting for
-the map or for the save of the same slot. The master has no lock, QoS, region
-or user signals. A response other than OKAY sets the sticky AXI error bit in
-STATUS, and the burst is otherwise treated as complete and its data used as
-received.
+beats of every burst itself. The write address of a burst enters the address
+port with its first save beat, and write beats never wait for `axi_awready`.
+While one address waits for `axi_awready`, the write beats of that burst and
+of the next one can be sent. A third save waits for room in the address port.
+The read burst of a restore is issued as soon as a staging context is free,
+without waiting for the map or for the save of the same slot. The master has
+no lock, QoS, region or user signals. A response other than OKAY sets the
+sticky AXI error bit in STATUS, and the burst is otherwise treated as complete
+and its data used as received.
 
 APB
 ~~~
@@ -264,14 +265,16 @@ first cycle after `apb_presetn` rises is held until the slave leaves reset and
 is then served normally. It can take more wait states than usual, because it
 also waits for the core to finish an access that the reset abandoned.
 
-The APB slave sees the state of the core reset through a two-flop
-synchronizer in `apb_pclk`. It refuses every access from the time it sees
-the core enter reset until 32 `core_clk` cycles after the core has left
-reset, which is up to about eight `apb_pclk` cycles after `core_rst_n` rises.
-Such a refusal takes exactly one wait state. An access already on its way
-into the core when the core reset starts completes with `apb_pslverr` high.
-It has either been performed whole or not at all, and a descriptor or pointer
-write that was performed stays in the SRAM. An access raised before or
+The APB slave sees the state of the core reset through a two-flop synchronizer
+in `apb_pclk`. It refuses every access from the time it sees the core enter
+reset until 32 `core_clk` cycles after the core has left reset, which is up to
+about eight `apb_pclk` cycles after `core_rst_n` rises. Such a refusal takes
+exactly one wait state. An access that the core performed before the reset
+started completes normally if its acknowledge reaches the APB slave first, a
+read with the data read before the reset. Otherwise an access already on its
+way into the core when the core reset starts completes with `apb_pslverr`
+high. It has either been performed whole or not at all, and a descriptor or
+pointer write that was performed stays in the SRAM. An access raised before or
 during a core reset is never performed after it.
 
 Pipe obligations
@@ -369,10 +372,11 @@ LEND_POOL      5:0      RO      pool
 LEND_POOL      21:16    RO      weight
 =============  =======  ======  ==========================================================
 
-A DESC_LO write goes to a single holding register. A DESC_HI write to queue q
-writes the holding register and the written data together as one 64-bit word
-into the descriptor of queue q, so software writes DESC_LO and then DESC_HI of
-the same queue. Reads of DESC_LO and DESC_HI return the stored descriptor.
+A DESC_LO write goes to a single holding register, which has no reset and
+keeps its value through both resets. A DESC_HI write to queue q writes the
+holding register and the written data together as one 64-bit word into the
+descriptor of queue q, so software writes DESC_LO and then DESC_HI of the same
+queue. Reads of DESC_LO and DESC_HI return the stored descriptor.
 
 SLOT[s] and SLOTB[s] read 0 for a slot that has held no queue since the core
 reset, and read 0 without error for s from `SLOTS` to 63.
@@ -454,7 +458,9 @@ Pointer carried by a map
 Two doorbells to one queue
    The pointers are stored in the order in which the doorbells were taken.
    A slot has one pending update, and a newer pointer replaces an older one
-   that has not yet been sent.
+   that is still pending. The update channel holds two updates, the port
+   register and one more. An update that has entered the channel is sent, so
+   the pipe can take an older pointer of a queue just before the newer one.
 
 APB pointer write against a doorbell to the same queue
    The order is free, and the pointer written last in the core is kept. An APB
@@ -473,8 +479,11 @@ Doorbell against the remap of its slot
    the decision of the same cycle. If that decision unmaps the queue, no
    update is sent, the queue stays ready and it carries the new pointer in its
    next map. If that decision maps the queue, the update waits for the map
-   beat. An update for the previous queue that arrives in the decision cycle
-   is discarded. That queue was marked ready by the same doorbell, so it is
+   beat. A doorbell taken at the port in cycle t has its update arrive in
+   cycle t + 2. A slot whose update arrived in cycle d - 1 or earlier is no
+   victim of the decision in cycle d while that update can still reach the
+   pipe, and an update for the previous queue that arrives in cycle d is
+   discarded. That queue was marked ready by the same doorbell, so it is
    mapped again with the new pointer.
 
 Updates against a map to the same slot
@@ -487,7 +496,7 @@ Updates against a map to the same slot
 
 Idle report against a pointer update
    The block ignores an idle report for a slot while an update for the slot
-   is pending in the block or offered on the update channel, and when an
+   is pending in the block or waits in the update channel, and when an
    update for it is taken in the same cycle as the report. A doorbell that
    reaches a slot marked idle clears the idle flag, and it wins over a report
    for the same slot in the same cycle.
@@ -501,7 +510,9 @@ Idle report against a remap
 Share write against decisions
    Each decision classifies the candidate's VF and the owners of the slots
    with the held counts of its own cycle and the shares as written up to the
-   cycle before. A raised share takes effect from the second decision after
+   cycle before. A candidate whose VF lost a slot in the decision of the
+   cycle before is classed with its held count after that loss. A raised
+   share takes effect from the second decision after
    the write. With CONTROL bit 1 at 0, a lowered share takes nothing away at
    once. The VF's slots are taken from it as they go idle or over budget. A
    VF can therefore hold more slots than its share for a while after a share

@@ -61,10 +61,10 @@ A doorbell writes its 32-bit pointer into the queue's pointer word and sets
 the queue's ready bit. The ready bit is cleared only by the decision that maps
 the queue, and a doorbell's set wins over that clear in the same cycle, so no
 doorbell is lost. If the queue holds a slot, the slot's pending-update
-register also takes the queue and pointer, a newer doorbell replacing an
-older one, and the slot's idle flag is cleared. The ready bit stays set while
-the queue holds its slot, so a queue rung while mapped is mapped again after
-it is unmapped, even when the pipe has already done the work.
+register also takes the queue and pointer, a newer doorbell replacing an older
+one still pending, and the slot's idle flag is cleared. The ready bit stays
+set while the queue holds its slot, so a queue rung while mapped is mapped
+again after it is unmapped, even when the pipe has already done the work.
 
 Pointer writes are posted in a four-entry write buffer per bank, and doorbells
 to one word merge there, the latest winning. A map whose word is in the buffer
@@ -133,8 +133,8 @@ Victim choice
 The map engine takes the candidate and chooses a victim in one cycle, across
 all slots, by the standing of the candidate's VF in that cycle. A slot that is
 switching is never a victim, and neither is a slot with a pointer update that
-can still reach the pipe, arriving, pending or waiting in the update channel's
-port register. The decision waits until the pipe has taken the update. This
+can still reach the pipe, arriving, pending or waiting in the update
+channel. The decision waits until the pipe has taken the update. This
 keeps an old update from reaching the pipe after its queue has left the slot
 or come back to it with a newer pointer.
 
@@ -179,9 +179,11 @@ loop. Q stays masked from the pick throughout, so the delay is not seen.
 * Q is marked mapped and its ready bit is cleared. Its context-saved bit is
   cleared, and the old value becomes `dsp_restore` and the restore flag of the
   switch job.
-* If S was over budget, its previous queue is saved (`dsp_save` high) and gets
-  its context-saved and ready bits set. If S was idle, nothing is saved. The
-  previous queue is marked unmapped.
+* The group in which S was found decides the save. If S was found in an
+  over-budget group or among running slots, its previous queue is saved
+  (`dsp_save` high), even when S is also idle, and the queue gets its
+  context-saved and ready bits set. If S was found in an idle group, nothing
+  is saved. The previous queue is marked unmapped.
 * An update for S's previous queue that arrives in the decision cycle is
   discarded, and updates for S are held back until the map beat has been
   taken. The doorbell behind a discarded update has set its queue's ready bit,
@@ -198,23 +200,27 @@ after a core reset. From then on it always holds a queue, which may be idle,
 because a queue leaves a slot only when another queue is mapped into it. A
 slot is switching from its decision until its map beat has been taken, its
 save (if any) has been taken from the pipe, and its restore (if any) has been
-taken by the pipe.
+taken by the pipe. The switching flag clears two cycles after the handshake of
+the map beat or of the last restore beat at the pins. For a save, it clears
+two cycles after the last save beat enters the save FIFO, which is the cycle
+after its handshake unless that FIFO is full.
 
 Dispatch
 ~~~~~~~~
 
 Every decision is one beat on the map channel. The channel holds three beats,
 the port register and two more, because a decision reserves its room one cycle
-before its beat arrives and cannot see that cycle's `dsp_ready`. Maps for one
-slot leave in decision order. An update is sent for a slot with a pending
-update once the slot's map beat has been taken, and it never overtakes a map
-beat to its slot. The pipe drops an update whose queue it does not hold.
+before its beat arrives and cannot see that cycle's `dsp_ready`. The update
+channel holds two updates, the port register and one more. Map beats leave in
+decision order. An update is sent for a slot with a pending update once the
+slot's map beat has been taken, and it never overtakes a map beat to its slot.
+The pipe drops an update whose queue it does not hold.
 
 An idle report sets the slot's idle flag unless the slot holds no queue, an
-update for the slot is pending, offered or taken in the cycle of the report,
-or the slot is between its decision and the acceptance of its map beat,
-including the cycle of acceptance. The outcomes at the ports are listed in
-*Ports and registers of athabasca*, section Requests that meet.
+update for the slot is pending, in the update channel or taken in the cycle of
+the report, or the slot is between its decision and the acceptance of its map
+beat, including the cycle of acceptance. The outcomes at the ports are listed
+in *Ports and registers of athabasca*, section Requests that meet.
 
 Doorbell-to-dispatch latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,15 +253,15 @@ entry. Jobs retire in order. A job retires, and returns its credit, once the
 write response of its save has arrived and the pipe has taken the last beat
 of its restore.
 
-A save takes the 64 beats of the previous queue from the pipe into the
-staging buffer and writes them to memory as one AXI4 burst. Its write address
-enters the port register with the first save beat. A restore reads the new
-queue's context from memory into the staging buffer and sends it to the
-pipe. The save address of a queue is the save-area base plus its save index
-times 1 KB. The read burst of a restore is issued as soon as a restore
-context is free, and only the release to the pipe waits for the map beat and
-the save of the slot. Both directions cut through the buffer. A beat is read
-out as soon as it has been written.
+A save takes the 64 beats of the previous queue from the pipe into the staging
+buffer and writes them to memory as one AXI4 burst. Its write address enters
+the two-entry address port with the first save beat. A restore reads the new
+queue's context from memory into the staging buffer and sends it to the pipe.
+The save address of a queue is the save-area base plus its save index times
+1 KB. The read burst of a restore is issued as soon as a restore context is
+free, and only the release to the pipe waits for the map beat and the save of
+the slot. Both directions cut through the buffer. A beat is read out as soon
+as it has been written.
 
 The two staging banks are used side by side as one single-port buffer of
 256 words of 128 bits. Save contexts take words 0 to 127 and restore contexts
