@@ -10,7 +10,7 @@ PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
 
-.PHONY: all lint bench function ci ci-early check-floorplan signoff signoff-run check-floorplan-final \
+.PHONY: all lint bench function function-final ci ci-early check-floorplan signoff signoff-run check-floorplan-final \
   check-slvt-final clean
 
 all: lint bench
@@ -24,6 +24,11 @@ bench:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
+
+# the same checks on the final revision, from the patched copies
+function-final: final-rtl final-tb
+	signoff run signoff/athabasca_final.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out build/signoff/function-final
 
 ci-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
@@ -46,16 +51,21 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-# The simulations and the flow share no files, so the two lists run side by side.
+# The two revisions' simulations and the flow share no files, so the three lists run side by
+# side.
 CI_FUNCTION_STEPS := function model-reference check-reset-x
+CI_FUNCTION_FINAL_STEPS := function-final check-reset-x-final
 CI_FLOW_STEPS := flow-ci ci-early check-floorplan check-slvt check-scan-ports-placed
-.PHONY: ci-function ci-flow
+.PHONY: ci-function ci-function-final ci-flow
 ci:
-	@if $(MAKE) --no-print-directory -k -j2 ci-function ci-flow; then \
-	  echo "ci: both lists passed"; else echo "ci: failed"; exit 1; fi
+	@if $(MAKE) --no-print-directory -k -j3 ci-function ci-function-final ci-flow; then \
+	  echo "ci: all three lists passed"; else echo "ci: failed"; exit 1; fi
 
 ci-function:
 	$(call run_steps,ci-function,$(CI_FUNCTION_STEPS))
+
+ci-function-final:
+	$(call run_steps,ci-function-final,$(CI_FUNCTION_FINAL_STEPS))
 
 ci-flow:
 	$(call run_steps,ci-flow,$(CI_FLOW_STEPS))

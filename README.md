@@ -200,19 +200,21 @@ OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, Yosys with
 `read_slang`, OpenROAD, Verilator 5, Icarus Verilog 13 and Python 3. The
 Murphi models also need Debian's `rumur`.
 
-The test command is `make ci`, which `.ci/run` calls. It runs two lists side
-by side, the simulations (`make function`, `make model-reference`, `make
-check-reset-x`) and the flow steps, each counted in a line of its own, and
-its last line says whether both passed. From an empty build folder and an
-empty HOME it took 20 minutes (`.ci/run` at commit 865843e, both lists passed).
-The steps are:
+The test command is `make ci`, which `.ci/run` calls. It runs three lists
+side by side: the base revision's simulations (`make function`, `make
+model-reference`, `make check-reset-x`), the final revision's (`make
+function-final`, `make check-reset-x-final`) and the flow steps. Each list is
+counted in a line of its own, and the last line says whether all three
+passed. The steps are:
 
 - `make function`: the lock, design, bench, coverage and mutant checks of
-  `signoff`;
+  `signoff` on the base revision;
 - `make model-reference`: the reference model's unit tests;
 - `make check-reset-x`: a four-state Icarus simulation in which no control
-  output may be unknown after reset; `make check-reset-x-final` runs it on
-  the final revision's source;
+  output may be unknown after reset;
+- `make function-final` and `make check-reset-x-final`: the same signoff
+  checks and reset simulation on the final revision, whose RTL and bench are
+  the patched copies that `make final-rtl final-tb` builds;
 - `make flow-ci`: synthesis, floorplan and global placement, failing on an
   unconstrained endpoint, a constraint that matches nothing, an illegal
   macro or an unconnected supply pin;
