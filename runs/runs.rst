@@ -118,3 +118,5 @@ Records
   lending function at synthesis, against the base revision (release 1.0).
 * `function-7056a89.rst`: bench, coverage and mutants of both revisions after
   the seed-7 correction and the lend-table sweeps.
+* `ci-1.rst`: CI with the final revision's function checks, failing on a
+  fault in the lending patch alone and passing without it.
