@@ -46,23 +46,23 @@ clocks, a derate of 0.95 and 1.05 on cells and nets, and 0.90 and 1.10 on
 the SRAM macros. Its clock tree starts at the pin. The timing models give the
 insertion delay of each clock as its shortest and longest clock tree path to
 any clock pin of the block, SRAM macros and clock gates included. For the
-rising edge they read as follows in the views of run route-10, which is
-`make signoff` of both revisions from a clean checkout of commit b5c34b5.
+rising edge they read as follows in the views of run route-13, which is
+`make signoff` of both revisions from a clean checkout of commit 50b6637.
 
 =========  ======  ============  ============
 Clock      Corner  Base          Final
 =========  ======  ============  ============
-core_clk   SS      333 to 571    309 to 521
-core_clk   TT      250 to 420    232 to 387
-core_clk   FF      201 to 336    186 to 313
-apb_pclk   SS      416 to 429    390 to 403
-apb_pclk   TT      308 to 318    289 to 298
-apb_pclk   FF      244 to 252    229 to 236
+core_clk   SS      333 to 570    319 to 516
+core_clk   TT      250 to 420    237 to 382
+core_clk   FF      201 to 336    190 to 306
+apb_pclk   SS      416 to 429    394 to 411
+apb_pclk   TT      308 to 318    292 to 305
+apb_pclk   FF      244 to 252    231 to 243
 =========  ======  ============  ============
 
 The port budgets count from the mean clock arrival at the registers of
 `core_clk`. The table gives that mean, the farthest port register from it
-and the lead of the SRAM clock pins ahead of it (run route-10). The mean and
+and the lead of the SRAM clock pins ahead of it (run route-13). The mean and
 the port registers are taken from the sign-off check `clocks`, the SRAM lead
 from the clock report of the ECO stage.
 
@@ -73,9 +73,9 @@ Revision  Corner  Mean arrival  Worst port register  SRAM lead
 base      SS      434.2         54.4                 60.4 to 82.8
 base      TT      322.5         38.8                 45.8 to 62.8
 base      FF      260.4         30.0                 37.7 to 52.5
-final     SS      410.7         40.0                 59.7 to 85.0
-final     TT      305.2         29.4                 47.1 to 62.7
-final     FF      246.6         23.8                 40.5 to 53.3
+final     SS      417.5         45.4                 61.7 to 82.4
+final     TT      309.5         34.8                 48.6 to 62.2
+final     FF      249.2         29.2                 41.8 to 52.2
 ========  ======  ============  ===================  ==============
 
 To use the port budgets as they stand, the top clocks the block's
@@ -173,7 +173,7 @@ The pin positions are frozen with the outline, and the final revision has
 the same pins in the same places. `make check-frozen` holds every pin of the
 final revision to the base revision's by name, layer and position, and
 every macro by name, position and orientation. It passed on the signed
-databases of run route-10 (`FROZEN PASS`, the outline, 1,024 pins and 10
+databases of run route-13 (`FROZEN PASS`, the outline, 1,024 pins and 10
 macros), and the sign-off check `frozen` of the final revision passed on
 pins, pin order and outline.
 
@@ -198,7 +198,7 @@ and the package, belongs to the chip and adds to it. The chip must hold its
 own part within what its limit leaves after this share.
 
 The figures below come from the sign-off checks `ir` and `power` of run
-route-10, at SS on the bench's workload run. Each 256x64 macro is taken at
+route-13, at SS on the bench's workload run. Each 256x64 macro is taken at
 4 mW and each 256x32 macro at 2.5 mW on top of the power that its Liberty
 view gives. The macro part is therefore an upper bound, and every figure in
 the table is an estimate.
@@ -206,9 +206,9 @@ the table is an estimate.
 ========================  ================  ================
 Item                      Base              Final
 ========================  ================  ================
-IR drop, VDD              1.81% (11.4 mV)   1.83% (11.5 mV)
-IR drop, VSS              1.75% (11.0 mV)   1.75% (11.0 mV)
-power                     73.6 mW           75.8 mW
+IR drop, VDD              1.81% (11.4 mV)   1.82% (11.5 mV)
+IR drop, VSS              1.75% (11.0 mV)   1.76% (11.1 mV)
+power                     73.6 mW           75.4 mW
 of which in the macros    59.6 mW           59.6 mW
 ========================  ================  ================
 
@@ -229,7 +229,7 @@ Every flop of the block is a scan flop on one of eight chains. Each flop has
 only an inverting output, so a chain inverts when its length is odd. Chain 0
 starts with the `apb_pclk` flops, followed by a lockup latch and the
 `core_clk` flops. The scan shift check (`make check-scan-shift`) of run
-route-10 found these chains.
+route-13 found these chains.
 
 ========  =======  =====  ==============  ======================================
 Revision  Chain    Flops  Polarity        Clocks
@@ -238,10 +238,10 @@ base      0        1384   non-inverting   90 `apb_pclk` flops, lockup latch,
                                           1294 `core_clk` flops
 base      1 to 5   1384   non-inverting   `core_clk`
 base      6, 7     1383   inverting       `core_clk`
-final     0        1527   inverting       90 `apb_pclk` flops, lockup latch,
-                                          1437 `core_clk` flops
-final     1 to 3   1527   inverting       `core_clk`
-final     4 to 7   1526   non-inverting   `core_clk`
+final     0        1509   inverting       90 `apb_pclk` flops, lockup latch,
+                                          1419 `core_clk` flops
+final     1 to 4   1509   inverting       `core_clk`
+final     5 to 7   1508   non-inverting   `core_clk`
 ========  =======  =====  ==============  ======================================
 
 A shift runs as follows:
@@ -378,7 +378,7 @@ Sign-off status
 ---------------
 
 Only `SIGNOFF PASS` from `signoff run` with a revision's configuration signs
-that revision off. The results of run route-10 are these.
+that revision off. The results of run route-13 (release 1.1) are these.
 
 =================================  ==================  ==================
 Item                               Base                Final
@@ -386,15 +386,15 @@ Item                               Base                Final
 verdict in the clean run           `SIGNOFF PASS`      `SIGNOFF PASS`
 verdict with `--release`           `SIGNOFF PASS`      `SIGNOFF PASS`
 checks passed                      30 (4 n/a)          31 (3 n/a)
-setup at SS, func                  +17.2 ps            +0.3 ps
-hold at FF, func                   +1.39 ps            +3.49 ps
-hold at FF, shift                  +0.83 ps            +3.49 ps
-port skew of `core_clk` at SS      54.4 ps             40.0 ps
+setup at SS, func                  +17.2 ps            +13.7 ps
+hold at FF, func                   +1.39 ps            +4.11 ps
+hold at FF, shift                  +0.83 ps            +4.11 ps
+port skew of `core_clk` at SS      54.4 ps             45.4 ps
 (limit 55.6 ps)
-clock slew at TT (limit 60 ps)     33.5 ps             34.0 ps
+clock slew at TT (limit 60 ps)     33.5 ps             32.7 ps
 IR drop, DRC, LVS, routing         pass                pass
 outline, pins and macros frozen    not applicable      pass
-project's own checks               6 of 6              8 of 8
+project's own checks               7 of 7              8 of 9
 =================================  ==================  ==================
 
 The checks that had nothing to judge are the antenna rules (the kit has
@@ -402,22 +402,22 @@ none), rebuilt views (none is committed), levels (no hardened block inside)
 and, for the base revision, the frozen layout. The project's own checks are
 the scan shift, the scan port proof, the four-state reset, the floorplan
 script, the SLVT share and the equivalence proofs, and for the final
-revision the frozen layout and its two damage cases. The clean run before
-it, route-9 at commit 4943046, gave the same figures for both revisions.
+revision the frozen layout and its two damage cases. The final revision's
+floorplan script fails on its routed utilization, 58.7% against at most
+56%. The base revision's figures equal those of release 1.0 (route-10).
 
 Known limits
 ------------
 
-* The final revision's setup slack at SS is +0.3 ps, and the base
-  revision's port registers of `core_clk` lie up to 54.4 ps from the mean at
-  SS against 55.6 ps (run route-10). The hold slack at FF is +1.39 ps in
-  `func` and +0.83 ps in `shift` in the base revision and +3.49 ps in the
-  final revision. The block adds no hold margin for the top beyond the 8 ps
+* The base revision's port registers of `core_clk` lie up to 54.4 ps from
+  the mean at SS against 55.6 ps (run route-13). The hold slack at FF is
+  +1.39 ps in `func` and +0.83 ps in `shift` in the base revision and
+  +4.11 ps in the final revision. The block adds no hold margin for the top beyond the 8 ps
   of hold uncertainty.
 * The final revision's SRAM clock pins lead the mean register arrival by
-  59.7 to 85.0 ps at SS, up to 2 ps beyond the base revision's 60 to 83 ps
-  that the *Athabasca-HWS specification* gives as design values (section
-  Timing budgets, SRAM); each revision is signed off with its leads as built.
+  61.7 to 82.4 ps at SS, within the base revision's 60 to 83 ps that the
+  *Athabasca-HWS specification* gives as design values (section Timing
+  budgets, SRAM).
 * The kit's SRAM models are typical only, so every figure of a path through
   the SRAM macros at SS and FF is an estimate. The macros are the kit's
   abstract fakeram cells, and the GDS holds no layout for them.

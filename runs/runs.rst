@@ -32,6 +32,7 @@ route-11   129.492 x 207.36  GDS, ECO   +14.7     0         +4.1 [11]_  n/a     
 final-3    129.492 x 207.36  glob. rt.  +20.0     0         n/a         n/a       n/a          87,513     58.0% [12]_
 route-12   129.492 x 207.36  GDS, ECO   +13.7     0         +4.1 [13]_  0         0            89,571     58.7% [2]_
 eco-2      129.492 x 207.36  ECO        +13.7     0         +4.1 [14]_  0         0            n/a        n/a
+route-13   129.492 x 207.36  GDS, ECO   +13.7     0         +4.1 [15]_  0         0            89,573     58.7% [2]_
 =========  ================  =========  ========  ========  ==========  ========  ===========  =========  =========
 
 .. [2] Sign-off figures, with parasitics extracted from the layout.
@@ -77,6 +78,10 @@ eco-2      129.492 x 207.36  ECO        +13.7     0         +4.1 [14]_  0       
 .. [14] Route-12's final revision with its ECO stage run again on a copy of
    the routed database, moving 17 early port registers behind two buffers;
    sign-off figures, port skew of `core_clk` 45.4 ps at SS. Not a clean run.
+.. [15] Release 1.1: both revisions from one clean `make signoff` of commit
+   50b6637; the row gives the final revision, `SIGNOFF PASS` for both
+   revisions, also with `--release`. Port skew of `core_clk` 45.4 ps at SS.
+   The base revision's figures equal route-10's.
 .. [1] As the flow reports it, macros included, on the first RTL drop at
    SLOTS = 32. The placer raised its target density from 0.62 to 0.77.
 
@@ -108,6 +113,8 @@ Records
 * `final-3.rst`: the third area design, taken to global route.
 * `route-12.rst`: the clean run of both revisions with the first area
   design; the final revision failed on the port skew of `core_clk`.
+* `route-13.rst`: release 1.1, the clean run of commit 50b6637 with both
+  revisions' `--release` runs.
 * `eco-2.rst`: route-12's ECO stage again with the early port registers
   moved behind buffers; the clocks check passes at 45.4 ps.
 * `eco-1.rst`: the ECO stage's setup and hold targets on a copy of release

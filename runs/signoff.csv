@@ -23,17 +23,17 @@ athabasca_final,bench_dispatch_latency_cycles,6
 athabasca_final,bench_steady_end_ns,33989
 athabasca_final,bench_steady_start_ns,20657
 athabasca_final,bench_switch_interval_cycles,267
-athabasca_final,cell_area_um2,12986.4
+athabasca_final,cell_area_um2,11908.2
 athabasca_final,core_area_um2,26128.5
 athabasca_final,die_area_um2,26851.5
 athabasca_final,excepted_endpoints,202
 athabasca_final,exceptions,14
-athabasca_final,hold_slack_ns,0.003489
+athabasca_final,hold_slack_ns,0.004105
 athabasca_final,max_delays_ns,11.111
 athabasca_final,multicycles,17
 athabasca_final,period_ns,1.111
-athabasca_final,power_mw,75.7897
-athabasca_final,setup_slack_ns,0.000328
-athabasca_final,synth_cells,86896
-athabasca_final,timed_endpoints,51452
-athabasca_final,wire_length_um,662043
+athabasca_final,power_mw,75.3612
+athabasca_final,setup_slack_ns,0.013657
+athabasca_final,synth_cells,80305
+athabasca_final,timed_endpoints,50876
+athabasca_final,wire_length_um,636958

@@ -11,61 +11,53 @@ pointer banks and two 256x64 staging banks). It is delivered in two
 revisions in one outline: the base revision, and the final revision, which
 adds work-conserving share lending.
 
-<img src="runs/route-10.png" width="240" alt="routed athabasca, final revision, route-10">
+<img src="runs/route-13.png" width="240" alt="routed athabasca, final revision, route-13">
 
-Release 1.0, built from commit b5c34b5, signs off both revisions. One `make
-signoff` in a clean checkout of that commit (run route-10) built both
-revisions to GDS, with their ECO stages and their views, and its sign-off
-steps gave `SIGNOFF PASS athabasca` and `SIGNOFF PASS athabasca_final`. The
-project's own checks of `make signoff` passed for both revisions: 6 of 6 for
-the base revision, and 8 of 8 for the final revision with the frozen-layout
-script and its two damage cases. `signoff run --release` on the same
-databases gave `SIGNOFF PASS` for both revisions, with nothing open. The
-clean run before it, route-9 at commit 4943046, gave the same figures; its
-recorded rows are those of `runs/signoff.csv`. A clean `make signoff` of
-release 1.0 on a new machine (run route-10b) gave `SIGNOFF PASS` for both
-revisions again.
+Release 1.1, built from commit 50b6637, signs off both
+revisions with the final revision's lending logic redesigned for area. One
+`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of that commit
+(run route-13) built both revisions to GDS, with their ECO stages and their
+views, and its sign-off steps gave `SIGNOFF PASS athabasca` and `SIGNOFF
+PASS athabasca_final`. `signoff run --release` on the same databases gave
+`SIGNOFF PASS` for both revisions. The project's own checks passed 7 of 7
+for the base revision and 8 of 9 for the final revision, whose floorplan
+script fails on the routed utilization, 58.7% against at most 56% (section
+Open items). The base revision's figures equal release
+1.0's, and `runs/signoff.csv` holds route-13's recorded rows. The commits
+after 50b6637 change documents, CI and the run number in the open-item row
+of `tb/pending` only, with no file under `rtl/`, `eco/`, `flow/` or
+`signoff/` changed.
 
-Since release 1.0 the final revision's lending logic has been redesigned for
-area (section Final revision), and release 1.1 has not been made. One clean
-`make signoff` of commit 7b4c4ae (run route-12) rebuilt the base revision
-with every figure equal to release 1.0's (`SIGNOFF PASS athabasca`, also
-with `--release`), but the redesigned final revision ended in `SIGNOFF FAIL
-athabasca_final` on the port skew of `core_clk` at SS alone (65.8 ps against
-55.6 ps), and it routes at 58.7% utilization against the 56% planned. Three
-designs of the lending logic were tried, and none reaches 56%. The final
-revision's ECO stage now moves early port registers behind a buffer of their
-own. Run again on route-12's database, it brought the port skew to 45.4 ps,
-and every sign-off check that was run on the result passed (run record
-eco-2), but that stage has not yet run in a clean `make signoff`. The base revision, its RTL and its
-scripts are as released. The block is flat, so its flat timing is the block
-level's own timing. The table gives each target of the requirements against
-release 1.0's figures.
+Release 1.0, built from commit b5c34b5 (run route-10), signed off both
+revisions with the first lending logic, at 63.9% utilization. The block is
+flat, so its flat timing is the block level's own timing. The table gives
+each target of the requirements against release 1.1's figures.
 
-| Target | Required | Base revision, route-10 | Final revision, route-10 |
+| Target | Required | Base revision, route-13 | Final revision, route-13 |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1111 ps, slack >= 0 | +17.2 ps in func after the ECO stage (42 cells to SLVT); +180.0 ps at TT, +240.1 ps at FF | +0.3 ps in func after the ECO stage (37 cells to SLVT); +177.4 ps at TT, +240.9 ps at FF |
-| hold at FF, func and shift | >= 0 | +1.4 ps in func and +0.8 ps in shift at FF | +3.5 ps in func and in shift at FF |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1111 ps, slack >= 0 | +17.2 ps in func after the ECO stage (42 cells to SLVT); +180.0 ps at TT, +240.1 ps at FF | +13.7 ps in func after the ECO stage (74 cells to SLVT); +172.5 ps at TT, +235.8 ps at FF |
+| hold at FF, func and shift | >= 0 | +1.4 ps in func and +0.8 ps in shift at FF | +4.1 ps in func and in shift at FF |
 | APB clock | 10 ns, asynchronous | bounded crossings; constrained, crossings and sdc checks pass | the same checks pass |
-| scan shift | 100 MHz, eight chains | eight chains of 1,383 or 1,384 flops; shift timing, `make check-scan-shift` and `make check-scan-ports` pass | eight chains of 1,526 or 1,527 flops; the same checks pass |
+| scan shift | 100 MHz, eight chains | eight chains of 1,383 or 1,384 flops; shift timing, `make check-scan-shift` and `make check-scan-ports` pass | eight chains of 1,508 or 1,509 flops; the same checks pass |
 | doorbell to dispatch, idle queue, slot free | <= 9 cycles | 6 cycles (bench `test=latency`) | 6 cycles, lending off and on |
-| one save plus one restore, memory at 20 cycles | <= 320 cycles | 267 cycles (bench `test=workload`) | 267 cycles, lending off and on |
+| one save plus one restore, memory at 20 cycles | <= 320 cycles | 267 cycles (bench `test=workload`) | 267 cycles, lending off and on; at most 273 over every bench run |
 | decision rate | one per cycle | one per cycle (bench `test=rates`) | one per cycle |
-| size | about 48,000 instances, SLOTS 24 to 48 | 70,781 cells synthesized at SLOTS = 24 (plan corrected, see the specification), 75,785 placed | 86,896 cells synthesized, 95,301 placed |
+| size | about 48,000 instances, SLOTS 24 to 48 | 70,781 cells synthesized at SLOTS = 24 (plan corrected, see the specification), 75,785 placed | 80,305 cells synthesized, 85,313 placed |
 | outline | 1.6:1, long edges east and west | 129.492 x 207.36 um, frozen | the same; pins, pin order and outline kept (sign-off `frozen`), macros too (`make check-frozen`) |
-| utilization | 52% at RTL freeze, about 56% for the final revision | 52.9% routed (`flow/check_floorplan.py`, tap cells counted) | 63.9% routed (`flow/check_floorplan.py`), above the 56% expected |
-| SLVT share | <= 28% of instances | 0.88% | 2.97% (2,834 of 95,301 cells) |
+| utilization | 52% at RTL freeze, about 56% for the final revision | 52.9% routed (`flow/check_floorplan.py`, tap cells counted) | 58.7% routed (`flow/check_floorplan.py`), above the 56% expected (open) |
+| SLVT share | <= 28% of instances | 0.88% | 1.78% (1,516 of 85,313 cells) |
 | signal layers | M1 to M7 | M2 to M7, routing check passes | the same |
 | power straps | M8 and M9 only | M8 and M9, rails fed from M9, grid check passes | the same |
-| static IR drop | <= 3% per rail | 1.81% VDD (11.4 mV, staging bank 0), 1.75% VSS | 1.83% VDD (11.5 mV), 1.75% VSS (11.0 mV) |
+| static IR drop | <= 3% per rail | 1.81% VDD (11.4 mV, staging bank 0), 1.75% VSS | 1.82% VDD (11.5 mV), 1.76% VSS (11.1 mV) |
 | DRC and LVS | clean | drc, lvs and routing pass, 0 router violations | the same |
-| clock slew | 60 ps at TT | 33.5 ps at TT | 34.0 ps at TT |
-| port skew of core_clk | 55.6 ps (5% of the period) | 54.4 ps at SS, 38.8 at TT, 30.0 at FF | 40.0 ps at SS, 29.4 at TT, 23.8 at FF |
-| coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
+| clock slew | 60 ps at TT | 33.5 ps at TT | 32.7 ps at TT |
+| port skew of core_clk | 55.6 ps (5% of the period) | 54.4 ps at SS, 38.8 at TT, 30.0 at FF | 45.4 ps at SS, 34.8 at TT, 29.2 at FF |
+| coverage | 90% of lines and branches | 100% lines, 99.7% branches | 100% lines, 99.1% branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 96.7% and 95% | 96.7% and 95% |
 
-The figures come from the sign-off steps of route-10 (run record route-10;
-the recorded rows of `runs/signoff.csv` are route-9's and equal them).
+The figures come from the sign-off steps of route-13 (run record route-13),
+whose recorded rows are those of `runs/signoff.csv`. The base revision's
+figures equal route-10's.
 
 ## RTL freeze
 
@@ -142,28 +134,29 @@ cycles, and an allowance jumps to its target), so the specification, the
 interface document and the reference model were revised and the change had
 its own design review (cases R3-1 to R3-9). Icarus Verilog elaborates the new
 source, so the final revision's reset check runs on it again. The table
-compares release 1.0's final revision with the redesign as built by the
-clean run route-12.
+compares release 1.0's final revision with release 1.1's (route-13).
 
-| Item | Release 1.0 (route-10) | Redesign (route-12) |
+| Item | Release 1.0 (route-10) | Release 1.1 (route-13) |
 |---|---|---|
 | lending share of the base cell area, hierarchy kept | 23.0% | 12.8% (lend_table 2,059.5 to 1,115.9 um2) |
 | cells, flat synthesis | 86,896 | 80,305 |
 | cells placed, utilization at placement | 91,888, 58.2% | 81,820, 53.0% |
-| cells routed after the ECO, utilization | 99,561, 63.9% | 89,571, 58.7% |
+| cells routed after the ECO, utilization | 99,561, 63.9% | 89,573, 58.7% |
 | setup at SS before and after the ECO stage | -15.6, +0.3 ps | -0.7, +13.7 ps |
 | hold at FF before and after the ECO stage | +3.5, +3.5 ps | -6.3, +4.1 ps (both modes) |
 | cells to SLVT, SLVT share | 37, 2.97% | 74, 1.78% |
-| port skew of core_clk at SS | 40.0 ps | 65.8 ps, above the 55.6 ps limit |
+| port skew of core_clk at SS | 40.0 ps | 45.4 ps (17 port registers moved behind 2 buffers by the ECO stage) |
 | power at TT, static IR drop VDD | 75.8 mW, 1.83% | 75.4 mW, 1.82% |
 | bench, coverage, mutants | 16 of 16; 100%, 99.7%; 96.7%, 95% | 16 of 16; 100%, 99.1%; 96.7%, 95% |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, clocks (port skew) |
+| sign-off | `SIGNOFF PASS`, also with `--release` | `SIGNOFF PASS`, also with `--release` |
 
-Utilization is `flow/check_floorplan.py`'s. The route-12 figures come from
+Utilization is `flow/check_floorplan.py`'s. The route-13 figures come from
 the sign-off step of that run and from its ECO report, and the lending share
-from the measurement in run record final-3. An earlier build of the same
-design without the TICK rule (route-11) had passed the clocks check with
-partial sign-off.
+from the measurement in run record final-3. The clean run before it
+(route-12, commit 7b4c4ae) gave the same figures up to the ECO stage but
+failed the clocks check at 65.8 ps of port skew, because 17 AXI4 read-data
+registers behind one clock gate came early. The ECO stage now moves such
+registers behind a buffer of their own (run records route-12 and eco-2).
 
 Three designs of the lending logic were tried for the routed 56%. The first
 is the one above. The second (run record final-2) put the counters behind
@@ -328,13 +321,13 @@ Misses, limits and weaknesses that stand open:
   as port registers and the base revision's tree stage does not balance
   (run record route-8). The final revision's tree stage balances them
   (`TREE_SCAN_PORTS=1`, part of the stage's hash).
-- The redesigned final revision failed sign-off on the port skew of
-  `core_clk` at SS in route-12: 65.8 ps against 55.6 ps, at 17 AXI4
-  read-data registers behind the read-data port's main clock gate, whose
-  130 registers spread over 58 ps among themselves after the tree stage. The
-  tree stage can move a gate but not split it. The final revision's ECO stage
-  now moves the port registers that arrive more than 45 ps ahead of the mean
-  behind a buffer of their own (`ECO_PORT_WINDOW`, run record eco-2). The
+- The final revision's port skew of `core_clk` is met only after routing.
+  The 130 AXI4 read-data registers behind the read-data port's main clock
+  gate spread over 58 ps among themselves after the tree stage, which can
+  move a gate but not split it, and 17 of them came 65.8 ps ahead of the mean
+  in route-12. The ECO stage moves the port registers that arrive more than
+  45 ps ahead of the mean behind a buffer of their own (`ECO_PORT_WINDOW`),
+  which gave 45.4 ps at SS in route-13, 10.2 ps inside the limit. The
   tree stage's own measure of a register's arrival (the late arrival over
   the 5% derate, with both corners loaded) reads about 10 ps late at the
   earliest registers against sign-off's, so its balance is optimistic there.
@@ -349,16 +342,12 @@ Misses, limits and weaknesses that stand open:
   macro figures are therefore an upper bound. This is how the locked limit
   is read by the tool, not a fault of the design, and nothing is changed for
   it.
-- The final revision's routed utilization is 58.7% after the area redesign
-  (route-12) against at most 56%, and release 1.0's is 63.9% (section Area
-  redesign after release 1.0). Three designs were tried; the best, the third,
-  stood at 58.0% at global route (run record final-3) and is not the design
-  of the repository.
-- The redesigned final revision is not signed off, so release 1.1 has not
-  been made. Its clean run (route-12) failed on the port skew alone; every
-  other check of `signoff run` passed, with +13.7 ps of setup at SS and
-  +4.1 ps of hold at FF in both modes after the ECO stage. Release 1.0's
-  final revision had +0.3 ps of setup at SS after its ECO stage.
+- Miss: the final revision's routed utilization is 58.7% in release 1.1
+  (route-13) against at most 56%, so `make check-floorplan-final` fails in
+  `make signoff`; release 1.0's was 63.9% (section Area redesign after
+  release 1.0). Three designs were tried; the best, the third, stood at
+  58.0% at global route (run record final-3) and is not the design of the
+  repository. The row stands in `tb/pending`.
 - The ECO stage's repair with new wires used to stop with DRT-1231 at pins
   of untouched cells. It now removes the wires that the main route ran onto
   a pin shape across the edge of a seven-gcell square; route-11's ECO then
@@ -374,7 +363,8 @@ Misses, limits and weaknesses that stand open:
   revision's sign-off (route-8 to route-10) shows no miss from it, but its
   flow's port timing is not read on the tree as built.
 - The hold slack is thin: +1.4 ps in func and +0.8 ps in `shift` at FF in
-  the base revision, +3.5 ps in both modes in the final revision (route-10). The ECO stage takes back every SLVT swap that would
+  the base revision, +4.1 ps in both modes in the final revision (route-13).
+  The ECO stage takes back every SLVT swap that would
   break hold, but adds no margin.
 - The multicycle paths from `scan_in[7:1]` in `func` are backed by `make
   check-scan-ports`, a SAT proof on the routed netlist that with `scan_en`
