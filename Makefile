@@ -52,13 +52,15 @@ define run_steps
 endef
 
 # The two revisions' simulations and the flow share no files, so the three lists run side by
-# side.
+# side. The simulation lists take four threads each beside the flow's eight, to keep the 15
+# cores from being oversubscribed while the flow list sets CI's time.
+CI_JOBS ?= 4
 CI_FUNCTION_STEPS := function model-reference check-reset-x
 CI_FUNCTION_FINAL_STEPS := function-final check-reset-x-final
 CI_FLOW_STEPS := flow-ci ci-early check-floorplan check-slvt check-scan-ports-placed
 .PHONY: ci-function ci-function-final ci-flow
 ci:
-	@if $(MAKE) --no-print-directory -k -j3 ci-function ci-function-final ci-flow; then \
+	@if $(MAKE) --no-print-directory -k -j3 JOBS=$(CI_JOBS) ci-function ci-function-final ci-flow; then \
 	  echo "ci: all three lists passed"; else echo "ci: failed"; exit 1; fi
 
 ci-function:
