@@ -52,5 +52,23 @@ whole `.ci/run`            passed      23 min 17 s
 Both runs shared the machine with a clean `make signoff` of both revisions
 on 16 threads (load average about 21 on 15 cores), so the times are longer
 than on an idle machine. The flow list sets CI's time, and the two function
-lists end well before it. The aim of 20 minutes was missed by 3 min 17 s in
-this run.
+lists end well before it.
+
+On an idle machine, `.ci/run` at commit 2030c2a, with the simulation lists
+on eight threads each, took 22 min 13 s. The three lists then asked for 24
+threads on 15 cores while the flow list ran synthesis and placement, so the
+simulation lists now run on four threads each (`CI_JOBS`, commit 14a7b27).
+On an idle machine that took 20 min 46 s:
+
+=========================  ==========  ==================  ==================
+List                       Result      2030c2a, 8 threads  14a7b27, 4 threads
+=========================  ==========  ==================  ==================
+ci-function (base)         3 of 3      6 min 2 s           8 min 47 s
+ci-function-final          2 of 2      8 min 46 s          13 min 35 s
+ci-flow                    5 of 5      22 min 13 s         20 min 45 s
+whole `.ci/run`            passed      22 min 13 s         20 min 46 s
+=========================  ==========  ==================  ==================
+
+The aim of 20 minutes is missed by 46 s. The flow list sets that time;
+`.ci/run` at commit 865843e, before the final revision's list was added,
+took 20 minutes.

@@ -30,9 +30,9 @@ Python 3. `.ci/run` checks for them and runs `make ci`.
 |---|---|---|
 | `make lint` | Verilator lint of the base revision | seconds |
 | `make bench` | the bench through the sign-off command | 1 min |
-| `make function` | bench, coverage and mutants through the sign-off command | 7 min |
+| `make function` | bench, coverage and mutants through the sign-off command | 6 min |
 | `make function-final` | the same on the final revision's patched copies | 9 min |
-| `make ci` | both revisions' function runs and reset checks and the models, beside the flow checks, the early sign-off and the scan port proof of the placed block | 23 min |
+| `make ci` | both revisions' function runs and reset checks and the models, beside the flow checks, the early sign-off and the scan port proof of the placed block | 21 min |
 | `make eco` | the base revision's flow to the routed block and its ECO stage | 80 min |
 | `make views` | the hand-off views of the base revision | 5 min |
 | `make check-scan-ports` | the scan port proof on the routed netlist and its two damage cases | 5 min |

@@ -198,11 +198,12 @@ side by side: the base revision's simulations (`make function`, `make
 model-reference`, `make check-reset-x`), the final revision's (`make
 function-final`, `make check-reset-x-final`) and the flow steps. Each list is
 counted in a line of its own, and the last line says whether all three
-passed. From an empty build folder and an empty HOME it took 23 minutes
-(`.ci/run` at commit f1b67ab, all three lists passed, run record ci-1), on a
-machine that was also running `make signoff`. That misses the aim of 20
-minutes. The flow list sets the time, and the final revision's list ends
-after 9 minutes. The steps are:
+passed. The two simulation lists run `signoff` on four threads each
+(`CI_JOBS`) beside the flow list's eight. From an empty build folder and an
+empty HOME on an idle machine it took 20 min 46 s (`.ci/run` at commit
+14a7b27, all three lists passed, run record ci-1), which misses the aim of
+20 minutes by 46 s. The flow list sets the time, and the final revision's
+list ends after 14 minutes. The steps are:
 
 - `make function`: the lock, design, bench, coverage and mutant checks of
   `signoff` on the base revision;
