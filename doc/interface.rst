@@ -46,16 +46,17 @@ Doorbell
 Port        Dir  Width  Function
 ==========  ===  =====  ==================================================
 db_valid    in   1      doorbell offered
-db_ready    out  1      doorbell taken, low only while the doorbell in the
-                        port register waits for a full pointer write
-                        buffer, and during core reset
+db_ready    out  1      doorbell taken, low while the port holds two
+                        doorbells and during core reset
 db_queue    in   10     queue number
 db_wptr     in   32     new write pointer of the queue, stored whole
 ==========  ===  =====  ==================================================
 
 One doorbell can be taken on every cycle. A doorbell stores its pointer in
 the queue's pointer word and marks the queue ready. If the queue holds a
-slot, the pointer is also sent on the update channel.
+slot, the pointer is also sent on the update channel. The port holds two
+doorbells. A doorbell waits there while its bank's pointer write buffer is
+full, and the next one waits behind it. `db_ready` is low while both are held.
 
 Dispatch
 ~~~~~~~~
@@ -433,7 +434,8 @@ Requests that meet
 
 These are the outcomes where two requests can meet on one address or
 resource. Cycle d is the cycle of a decision, and a doorbell taken at the
-port in cycle t reaches the doorbell stage in cycle t + 1.
+port in cycle t reaches the doorbell stage in cycle t + 1, or later if it
+waits in the doorbell port.
 
 Pointer bank, doorbell write against map read
    A map reads its queue's pointer in its decision cycle. Doorbell writes are
@@ -449,7 +451,7 @@ Pointer bank, doorbell write against map read
 Pointer carried by a map
    A map decided in cycle d carries the pointer of every doorbell to its queue
    taken at the port up to cycle d - 2. The decision is held while a doorbell
-   for its queue still waits in the doorbell port register, so this holds
+   for its queue still waits in the doorbell port, so this holds
    while `db_ready` is low too. A doorbell taken in cycle d - 1 or later finds
    the queue mapped and is sent on the update channel after the map beat. When
    the map channel is not back-pressured the map beat is first valid in cycle
@@ -479,11 +481,11 @@ Doorbell against the remap of its slot
    the decision of the same cycle. If that decision unmaps the queue, no
    update is sent, the queue stays ready and it carries the new pointer in its
    next map. If that decision maps the queue, the update waits for the map
-   beat. A doorbell taken at the port in cycle t has its update arrive in
-   cycle t + 2. A slot whose update arrived in cycle d - 1 or earlier is no
-   victim of the decision in cycle d while that update can still reach the
-   pipe, and an update for the previous queue that arrives in cycle d is
-   discarded. That queue was marked ready by the same doorbell, so it is
+   beat. A doorbell's update arrives in the cycle after its doorbell stage,
+   which is cycle t + 2 for a doorbell that did not wait. A slot whose update
+   arrived in cycle d - 1 or earlier is no victim of the decision in cycle d
+   while that update can still reach the pipe, and an update for the previous
+   queue that arrives in cycle d is discarded. That queue was marked ready by the same doorbell, so it is
    mapped again with the new pointer.
 
 Updates against a map to the same slot

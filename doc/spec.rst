@@ -83,7 +83,7 @@ A doorbell taken at the port in cycle t moves through these stages.
 =======  ===================================================================
 Cycle    Stage
 =======  ===================================================================
-t        doorbell taken into the input register of the port
+t        doorbell taken into the doorbell port
 t + 1    ready bit set, pointer posted, slot lookup
 t + 2    per-VF round-robin pick into the per-VF pick register
 t + 3    VF choice into the candidate register
@@ -93,6 +93,9 @@ t + 5    SRAM outputs through the bank multiplexers into the map register,
          which is the port register
 t + 6    `dsp_valid` high at the port
 =======  ===================================================================
+
+A doorbell that waits in the two-entry doorbell port for a full write
+buffer, or behind one that does, reaches the stage of t + 1 later.
 
 The slot lookup in cycle t + 1 sees the slot table as it stands after the
 decision of the same cycle. A pointer posted in cycle t + 1 is seen by reads
@@ -162,10 +165,9 @@ the scheduler is disabled no VF is eligible either, so no new candidate is
 chosen. A refused candidate's VF is skipped for one cycle, so a blocked VF
 does not hold back the others. The decision is deferred instead when the
 candidate's pointer read misses a full write buffer, or when a doorbell for
-the candidate's queue still waits in the doorbell port register. The candidate
+the candidate's queue still waits in the doorbell port. The candidate
 stays in the candidate register for one cycle without a read, so that the
-buffer drains, `db_ready` rises again and the waiting doorbell is written
-first.
+buffer drains and the waiting doorbell is written first.
 
 A decision that maps queue Q into slot S has these results. The slot table
 is written in the decision cycle. The queue maps and the held count of the
